@@ -1,0 +1,136 @@
+Fagersta-ACQ design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary searches, limits, errors, resets of one domain, and the
+timing and area budgets. The table keeps each fault that could be shown, the
+fix that went into the plan, and the test or run that covers it. Rows R1 to R10
+come from the first review of the plan, rows R11 to R13 from a second reading of
+the plan and the requirements. The status column says what has run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - With ``cm_res_ready`` going straight into a flop, a result taken in
+       cycle t still shows valid in t+1 and is taken twice. A request offered
+       in t+1 is accepted with nowhere to go.
+     - high
+     - ``cm_res_ready`` is the load enable of the result register, and
+       ``cm_req_ready`` is a register computed from the raw ``cm_req_valid``.
+       The accepted request depth is one.
+     - bench run ``test=handshake``
+     - open
+   * - R2
+     - A pushed toggle for the configuration loses its parity when
+       ``clk_acq`` alone is reset, so the next search runs on defaults while
+       AHB reads back the written values.
+     - high
+     - The engine pulls the configuration at reset release and at each
+       request. ``cm_req_ready`` stays low until the first copy after reset.
+     - bench run ``test=engine_reset``, after odd and even write counts
+     - open
+   * - R3
+     - Behind a reset synchronizer, the first AHB transfer after ``hresetn``
+       is dropped.
+     - high
+     - ``hresetn`` clears the ``hclk`` domain directly and is timed as an
+       ``hclk`` input with the AHB budget.
+     - bench run ``test=bus_reset``, gate simulation of the same run
+     - open
+   * - R4
+     - Scan shift through the reset synchronizer clears the whole domain.
+     - high
+     - ``acq_reset_sync`` passes the reset pin through while ``test_mode`` is
+       1.
+     - scan shift simulation through every chain (after scan insertion)
+     - open
+   * - R5
+     - Block floating point wraps at 46,340, rounds twice, and code values
+       round to 128.
+     - high
+     - Size is ``|I| + |Q|``, 17-bit sum and difference, one rounding with the
+       halving, saturation at +-32,767, code clamped to +-127 before
+       conjugation.
+     - model tests of the arithmetic cases; bench run ``test=arith`` on the
+       full-scale case ``strong``
+     - open
+   * - R6
+     - The second magnitude is the main lobe, and ties follow bit-reversed
+       order.
+     - medium
+     - The second excludes the best's phase and two phases each side,
+       circularly. The lower phase wins a tie. The peak unit keeps the six
+       largest entries.
+     - model tests; bench run ``test=peak`` on cases ``delay`` and ``tie``
+     - open
+   * - R7
+     - Slot 8 takes about 14,430 cycles, so a slot 9 started at 13,400 reads
+       spectrum addresses not yet copied.
+     - medium
+     - Slot 9 starts when the copy ends.
+     - assertion in ``acq_seq`` in every bench run; ``FIGURE prn_cycles`` of
+       ``test=workload``
+     - open
+   * - R8
+     - Counting ``prn_cycles`` from the request counts the capture once per
+       PRN.
+     - medium
+     - ``prn_cycles`` counts from the end of capture, and ``capture_cycles``
+       is printed apart.
+     - ``test=workload`` prints both, and the goal in the limits uses them
+     - open
+   * - R9
+     - A pin formula puts the slice registers of bit 15 inside the address
+       pins.
+     - medium
+     - The slice script reads every ``B_DOUT[i]`` and ``A_DIN[i]`` position
+       from the macro master.
+     - ``scripts/check_floorplan.py`` after placement
+     - open
+   * - R10
+     - About 700 hold cells and tie cells for 1,865 constant macro pins are
+       missing from the estimate.
+     - medium
+     - Counted in the estimate, with a free row of sites along each pin edge.
+     - cell report by kind of the placed run; hold at both corners in the
+       first full pass
+     - open
+   * - R11
+     - After the first copy, request and acknowledge of a toggle handshake both
+       stand at 1. ``hresetn`` alone clears the acknowledge, and a search taken
+       meanwhile toggles the request back to 0, so no copy is ever made and the
+       search hangs, or takes the holding register without a copy.
+     - high
+     - Four-phase level handshake. The engine's acknowledge synchronizer
+       resets to 1 and the holding register has no reset, so a search that
+       waits over a bus reset takes the defaults.
+     - bench run ``test=bus_reset`` with a search taken around ``hresetn``
+     - open
+   * - R12
+     - Sample 0 of the snapshot was undefined. Starting capture after the
+       configuration copy moves every code phase by one sample with the clock
+       phase between the domains.
+     - high
+     - Sample 0 is the first valid sample after the request is taken, and
+       capture does not wait for the copy.
+     - bench runs with samples in the first cycle after the request and with
+       two ``hclk`` phases
+     - open
+   * - R13
+     - The coding of the 2-bit samples was not specified. Reading sign and
+       magnitude as two's complement biases every component and costs about
+       2.2 dB.
+     - high
+     - Sign and magnitude (``00``, ``01``, ``10``, ``11`` = +1, +3, -1, -3) in
+       the interface, the capture unit, the model and the bench.
+     - every bench run compares against the model, whose sample table is
+       typed from the interface
+     - open

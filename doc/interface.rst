@@ -1,0 +1,358 @@
+Fagersta-ACQ interface
+======================
+
+Fagersta-ACQ takes one search request at a time from the channel manager,
+captures a 1 ms snapshot from the front end, and returns one result word for
+each Doppler hypothesis of each PRN that the request names. Configuration and
+status sit in a small AHB-Lite register file on the fabric clock. This note
+gives everything that is visible at the ports and registers, so that a
+testbench can be written from it alone. The arithmetic behind each result is
+defined in the plan (section Arithmetic) and by the reference model in
+``model/``.
+
+Ports
+-----
+
+Every port is a scalar or a packed vector. Inputs marked asynchronous are
+synchronized inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_acq``
+     - in
+     - 1
+     -
+     - Engine clock, 106 MHz
+   * - ``rst_acq_n``
+     - in
+     - 1
+     - async
+     - Engine reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Fabric clock, 50 MHz, asynchronous to ``clk_acq``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - Fabric reset, active low, released in step with ``hclk``
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk_acq``
+     - One sample in this cycle
+   * - ``smp_data``
+     - in
+     - 4
+     - ``clk_acq``
+     - Sample, I in ``[3:2]``, Q in ``[1:0]``
+   * - ``cm_req_valid``
+     - in
+     - 1
+     - ``clk_acq``
+     - Search request offered
+   * - ``cm_req_ready``
+     - out
+     - 1
+     - ``clk_acq``
+     - Engine takes a request in this cycle
+   * - ``cm_req_data``
+     - in
+     - 32
+     - ``clk_acq``
+     - Search request
+   * - ``cm_res_valid``
+     - out
+     - 1
+     - ``clk_acq``
+     - Result offered
+   * - ``cm_res_ready``
+     - in
+     - 1
+     - ``clk_acq``
+     - Channel manager takes the result in this cycle
+   * - ``cm_res_data``
+     - out
+     - 64
+     - ``clk_acq``
+     - Result word
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode, 0 in functional mode; bypasses the engine's reset synchronizer
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     - both
+     - Scan chains 0 to 6 on ``clk_acq``, chain 7 on ``hclk``
+
+The AHB slave has no ``hburst``, ``hprot`` or ``hmastlock`` ports.
+
+Sample port
+-----------
+
+The front end sends one sample in each cycle in which ``smp_valid`` is high,
+at most one a cycle. At 2.048 Msps that is one sample every 51.76 cycles on
+average. Each component is coded in sign and magnitude:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Value
+   * - ``00``
+     - +1
+   * - ``01``
+     - +3
+   * - ``10``
+     - -1
+   * - ``11``
+     - -3
+
+Sample 0 of the snapshot is the first sample whose ``smp_valid`` is high in a
+cycle after the cycle in which the request was taken. The next 2,047 valid
+samples complete the snapshot. Capture starts at once and does not wait for the
+configuration copy, so the origin of the code phase never depends on the clock
+phase between ``clk_acq`` and ``hclk``. Samples outside a capture are ignored.
+
+Search request
+--------------
+
+A request is taken in a cycle in which ``cm_req_valid`` and ``cm_req_ready``
+are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[5:0]``
+     - ``first_prn``
+     - First PRN, 1 to 32
+   * - ``[13:8]``
+     - ``prn_count``
+     - Number of PRNs, 1 to 32, with ``first_prn + prn_count - 1`` at most 32
+   * - ``[18:16]``
+     - ``half_width``
+     - Doppler half-width W in kHz, 0 to 6
+   * - all others
+     -
+     - Reserved, ignored
+
+A request that breaks any range above is malformed. It is taken like any
+other, captures nothing, and is answered by a single result word with
+``error`` and ``last`` set and every other bit 0.
+
+For a well-formed request with Doppler centre c (register ``CONFIG``, copied at
+the start of the search) the engine searches, for each PRN in turn from
+``first_prn`` upwards:
+
+* the integer hypotheses, bin shifts m = c - W to c + W, reported as Doppler
+  2m half-kHz, and
+* with ``HALF_BIN_EN`` set and W above 0, the half-kHz hypotheses, bin shifts
+  m = c - W to c + W - 1 on the snapshot rotated by -500 Hz, reported as
+  Doppler 2m + 1 half-kHz.
+
+A PRN therefore gives 2W + 1 results, or 4W + 1 with the half bins.
+
+Result port
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[15:0]``
+     - ``best``
+     - Largest magnitude, unsigned
+   * - ``[31:16]``
+     - ``second``
+     - Largest magnitude more than 2 samples from the best, counted circularly
+   * - ``[42:32]``
+     - ``code_phase``
+     - Snapshot sample at which the code epoch of the best starts, 0 to 2,047
+   * - ``[48:43]``
+     - ``exponent``
+     - Block exponent of the hypothesis, 0 to 33
+   * - ``[53:49]``
+     - ``prn``
+     - PRN minus 1
+   * - ``[59:54]``
+     - ``doppler``
+     - Doppler in half-kHz, two's complement
+   * - ``[61:60]``
+     -
+     - Reserved, 0
+   * - ``[62]``
+     - ``error``
+     - The request was malformed
+   * - ``[63]``
+     - ``last``
+     - Last result of the search
+
+The magnitude of a correlation value is ``|I| + |Q|`` of the inverse
+transform's output. The best is the largest magnitude, and the lower code phase
+wins a tie. The second excludes the best's code phase and the two phases on each
+side of it, modulo 2,048. A magnitude counts 2 to the power ``exponent`` in the
+units of the model, so results of different hypotheses and passes compare after
+scaling.
+
+Results leave in this order. For each PRN the engine works in slots, each
+giving at most two results, lane 0's first:
+
+#. Snapshot and code transforms, no result.
+#. Integer hypotheses in pairs, in ascending m, W slots.
+#. The last integer hypothesis (m = c + W) on lane 0, while lane 1 transforms
+   the rotated snapshot when the half bins are on.
+#. Half-kHz hypotheses in pairs, in ascending m, W slots.
+
+So the doppler field of one PRN runs 2(c - W), 2(c - W + 1), ... 2(c + W),
+then 2(c - W) + 1 up to 2(c + W) - 1.
+
+Handshake rules
+---------------
+
+* ``cm_req_ready`` and ``cm_res_valid`` are driven from registers.
+  ``cm_req_data`` and ``cm_res_ready`` reach a register through one level of
+  logic.
+* ``cm_req_ready`` falls in the cycle after a request is taken, whatever
+  ``cm_req_valid`` does next. A second request offered back to back is
+  therefore held off, never lost. The accepted request depth is one.
+* ``cm_req_ready`` rises again in the cycle after the result marked ``last``
+  has been taken, and not before the configuration copy that follows a reset
+  of ``clk_acq`` has arrived.
+* ``cm_res_valid`` stays high with ``cm_res_data`` stable until the result is
+  taken. With ``cm_res_ready`` held high, each result is taken once, and the
+  next one may follow in the next cycle.
+* The result queue holds 4 words. A slot starts only when the queue has room
+  for its results, so a channel manager that holds ``cm_res_ready`` low stalls
+  the engine and loses nothing.
+
+Registers
+---------
+
+The slave answers in zero wait states, with ``hreadyout`` high and ``hresp``
+OKAY on every transfer. Only ``haddr[11:2]`` is decoded. Writes honour
+``hsize`` and the byte lanes of ``haddr[1:0]``. Unmapped addresses read 0 and
+ignore writes. Writes to read-only fields are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - ``0x000``
+     - ``ID``
+     - ``[31:0]``
+     - RO
+     - ``0x46414351``
+     - Block identifier
+   * - ``0x004``
+     - ``CONFIG``
+     - ``[0]`` ``HALF_BIN_EN``
+     - RW
+     - 1
+     - Search the half-kHz hypotheses
+   * -
+     -
+     - ``[11:8]`` ``DOPPLER_CENTRE``
+     - RW
+     - 0
+     - Doppler centre c in kHz, two's complement, -8 to +7
+   * - ``0x008``
+     - ``STATUS``
+     - ``[0]`` ``ENGINE_READY``
+     - RO
+     - 0
+     - The engine is out of reset and holds a configuration copy
+   * -
+     -
+     - ``[1]`` ``BUSY``
+     - RO
+     - 0
+     - A search is in progress
+
+Status bits cross from ``clk_acq`` through two-flop synchronizers, so they lag
+by up to three ``hclk`` cycles.
+
+Configuration copy
+------------------
+
+The engine pulls the configuration with a four-phase level handshake. At the
+release of ``rst_acq_n``, and when a well-formed request is taken, the engine
+raises a request. The ``hclk`` side, seeing the request high and its
+acknowledge low, copies ``CONFIG`` into a holding register and raises the
+acknowledge. The engine takes the holding register when it sees the
+acknowledge high and drops its request. The ``hclk`` side then drops the
+acknowledge, and the engine raises a new request only after it has seen the
+acknowledge low. The holding register has no reset.
+
+A search uses the copy made at its start. The engine uses the copy only after
+the capture of the snapshot, so the copy never delays capture.
+
+Resets
+------
+
+``rst_acq_n`` alone drops the search in progress and the result queue. While it
+is low, and until the first configuration copy after its release has arrived,
+``cm_req_ready`` and ``cm_res_valid`` are low and ``STATUS.ENGINE_READY`` reads
+0. The engine's acknowledge synchronizer resets to 1, so after the release the
+engine waits for the ``hclk`` side to show a low acknowledge before it raises
+its request. A stale acknowledge from before the reset is therefore never
+taken as a copy.
+
+``hresetn`` alone returns ``CONFIG`` to its defaults and clears the
+acknowledge. A search in progress goes on with the copy it made at its start.
+If the engine's request is high when ``hresetn`` is released, the ``hclk``
+side copies the default configuration and acknowledges, so a search that was
+waiting for its copy goes on with the defaults. Because ``hresetn`` clears the
+``hclk`` domain directly, a transfer in the first ``hclk`` cycle after its
+release is served normally.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Where requests meet
+-------------------
+
+* Two lanes on one spectrum bank: never. In the multiply pass the two lanes'
+  shifted reads are ordered so that they always fall in different banks.
+* Spectrum copy against a multiply pass: the rotated spectrum is copied only
+  after lane 0's multiply pass of that slot has ended, and the next slot starts
+  only when the copy has ended.
+* Capture against a forward load: the snapshot memory is written only during
+  capture and read only after it, and a new capture needs a new request.
+* AHB write against a configuration copy: a copy made at the same ``hclk``
+  edge as a write to ``CONFIG`` takes the value from before the write.
+* A request offered while a search is running waits, with ``cm_req_ready``
+  low.

@@ -1,0 +1,394 @@
+Fagersta-ACQ plan
+=================
+
+Fagersta-ACQ is the GPS L1 C/A acquisition engine of the reference-station
+receiver, hardened as one flat IHP SG13G2 macro at 106 MHz. It captures a 1 ms
+snapshot of 2-bit complex baseband, transforms it once per pass, and searches
+code phase in parallel for each Doppler hypothesis by reading the stored
+spectrum at a circular shift. The method is the parallel code phase search of
+the GPS L1 C/A acquisition thesis (section 3.6.3). The code generator follows
+its section 2.5.2, with the G2 phase-selector taps of IS-GPS-200 (table 3-Ia).
+The ports, registers and result format are in the interface note.
+
+Search
+------
+
+For each PRN we run two passes over the same snapshot. Pass 0 uses the plain
+snapshot and covers the integer-kHz hypotheses. Pass 1 rotates the snapshot by
+-500 Hz as it is read out and covers the half-kHz hypotheses. A hypothesis at
+bin shift m reads X[(k + m) mod 2048], multiplies it by the conjugate code
+spectrum C*[k], inverse-transforms the 2,048 products and keeps the peak. One
+bin is 1 kHz, since the snapshot holds 2,048 samples at 2.048 Msps.
+
+Both lanes run in lockstep, so that one twiddle read a cycle serves both. Work
+is scheduled in slots. With the full window (W = 6, half bins on) a PRN takes
+14 slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Lane 0
+     - Lane 1
+     - Cycles
+   * - 1
+     - load and forward transform of the snapshot, copy to the spectrum banks
+     - load and forward transform of the code, quantize and copy to the code memory
+     - 14,430
+   * - 2 to 7
+     - integer hypothesis
+     - integer hypothesis
+     - 13,400 each
+   * - 8
+     - last integer hypothesis
+     - load of the rotated snapshot during lane 0's multiply pass, forward transform, copy to the spectrum banks
+     - 14,430
+   * - 9 to 14
+     - half-kHz hypothesis
+     - half-kHz hypothesis
+     - 13,400 each
+
+Slot 9 starts only when the copy of slot 8 has ended, because its first reads
+can hit any spectrum address.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A transform has 11 radix-2 stages of 1,024 butterflies. Each stage waits for
+the last write-back of the one before, which the butterfly loop bounds at 8
+cycles (7 in this design), so a transform takes 11 x (1,024 + 8) = 11,352
+cycles at most. A load or a multiply pass takes 2,048 cycles and a copy 1,024.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - capture, 2,048 samples at 106 / 2.048 cycles each
+     - 106,000
+   * - hypothesis slot, 2,048 + 11,352
+     - 13,400
+   * - slots 1 and 8, 2,048 + 11,352 + 1,024
+     - 14,424
+   * - one PRN, 2 x 14,424 + 12 x 13,400
+     - 189,648
+   * - 32 PRNs and capture
+     - 6,174,736 (58.3 ms)
+   * - requirement, 80 ms
+     - 8,480,000
+
+A pair of hypotheses takes one 13,400-cycle slot, inside the 15,000 of the
+requirement. The bench's workload run measures the figures ``capture_cycles``,
+``prn_cycles`` (cycles from the end of capture to the last result, divided by
+the PRN count, with ``cm_res_ready`` held high) and ``pair_cycles`` (the cycles
+between the results of two consecutive hypothesis slots). The specification's
+goal is 106,000 + 32 ``prn_cycles`` at most 8,480,000.
+
+Arithmetic
+----------
+
+All values are two's complement. ``rnd(v, s)`` is a right shift by s bits that
+rounds half away from zero: ``sign(v) * ((|v| + 2^(s-1)) >> s)`` for s above 0,
+and v for s = 0. ``sat(v)`` clamps to -32,767 to +32,767. The size of a
+complex value is ``|I| + |Q|``, which bounds its modulus.
+
+Samples
+~~~~~~~
+
+A sample with components vI and vQ (each +-1 or +-3, coded as in the interface
+note) is loaded as 1,024 (vI + j vQ). In pass 1 sample n is rotated by
+exp(-j 2 pi n / 4096):
+
+* ``I = rnd(vI * c + vQ * s, 4)``
+* ``Q = rnd(vQ * c - vI * s, 4)``
+
+where c and s are the twiddle table's values for index n (below). The rotated
+load of sample 0 equals the plain one.
+
+Twiddles
+~~~~~~~~
+
+The table holds, for index a from 0 to 2,047, ``c(a) = round(16384 cos(2 pi a /
+4096))`` and ``s(a) = round(16384 sin(2 pi a / 4096))``, rounded half away from
+zero. It is stored as one quarter wave (1,025 values) and unfolded by symmetry.
+The forward transform multiplies by W = c - j s, the inverse by W = c + j s.
+
+Code
+~~~~
+
+The C/A generator clocks G1 (1 + x^3 + x^10) and G2 (1 + x^2 + x^3 + x^6 + x^8
++ x^9 + x^10), both started at all ones. Chip i is G1's last stage XOR the two
+G2 stages that the PRN's phase selector names, and chip 0 is taken before the
+first shift. Sample n of the code (n = 0 to 2,047) holds chip floor(1,023 n /
+2,048). A chip of 0 loads as +8,192, a chip of 1 as -8,192, with Q = 0.
+
+Transform
+~~~~~~~~~
+
+The transform is an in-place decimation-in-frequency radix-2 transform of 2,048
+points. Stage t (t = 0 to 10) has half-span h = 1024 >> t. For each position p
+whose bit (10 - t) is 0, with A at p and B at p + h, j = p mod h and twiddle
+index a = j << (t + 1):
+
+* ``sum = A + B`` and ``diff = A - B``, carried at 17 bits,
+* ``A' = sat(rnd(sum, e))``,
+* ``B' = sat(rnd(diff * W(a), 14 + e))``, each component rounded once,
+
+where e is 1 when any output of the previous stage had a size above 2^14, and 0
+otherwise. For stage 0 the previous stage is the load or the multiply pass. The
+transform's exponent counts the stages with e = 1. After stage 10, position p
+holds X[bitrev(p)], with bitrev over 11 bits.
+
+With the products written out, the forward product is
+``(dI c + dQ s) + j (dQ c - dI s)`` and the inverse one
+``(dI c - dQ s) + j (dQ c + dI s)``.
+
+Code spectrum
+~~~~~~~~~~~~~
+
+Each bin of the code's transform is quantized to ``q = clamp(rnd(v, 8), -127,
+127)`` per component and stored conjugated, as (qI, -qQ) at 8 bits each.
+
+Multiply pass
+~~~~~~~~~~~~~
+
+For bin k and shift m, with x = X[(k + m) mod 2048] and the stored code (cI,
+cQ):
+
+* ``P_I = sat(rnd(xI cI - xQ cQ, 8))``
+* ``P_Q = sat(rnd(xI cQ + xQ cI, 8))``
+
+P[k] is written to position k of the lane's work buffer, and the inverse
+transform follows. Its stage 0 halves when any product has a size above 2^14.
+
+Peak
+~~~~
+
+Output n of the inverse transform has the magnitude ``|I| + |Q|`` (at most
+65,534, so 16 bits). The best, the second and the code phase follow the result
+format of the interface note. The exponent of a result is the sum of the
+exponents of the spectrum's transform, the code's transform and the inverse
+transform.
+
+Pipeline and the butterfly loop
+-------------------------------
+
+The 1024x32 two-port macro gives data 7.4 to 7.7 ns after its clock at the slow
+corner, 7.8 to 8.1 ns with the 5% derate, against a 9.43 ns period less 0.28 ns
+of uncertainty. Every SRAM output therefore goes straight into a register at its
+pin, and every address, enable and write-data input comes from a register next
+to the macro. The memory wrappers hold these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - read address registers, loaded from the bank mapping computed a cycle earlier
+   * - 1
+     - SRAM read
+   * - 2
+     - read data captured in the bit-slice registers
+   * - 3
+     - operand swap by bank, add and subtract at 17 bits
+   * - 4, 5
+     - complex multiply by the twiddle
+   * - 6
+     - one rounding with the halving, saturation, write-data swap, bit-slice write registers
+   * - 7
+     - SRAM write
+
+A read whose address register is loaded in cycle 7 or later sees the write, so
+the loop is 7 cycles, one under the limit of 8. A bench assertion in the lane
+checks that no stage reads a position before the previous stage's write to it.
+
+Memories and bank mapping
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_snap``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - snapshot, 2,048 samples of 4 bits, 8 a word, sample n at word n >> 3, bits 4(n mod 8) + 3 to 4(n mod 8)
+   * - ``u_code``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - conjugate code spectrum, bin k at word k >> 2, bits 16(k mod 4) + 15 to 16(k mod 4), Q above I
+   * - ``u_spec0``, ``u_spec1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - input spectrum, X[k] in bank k[0] at address k[10:1], Q in [31:16], I in [15:0]
+   * - ``u_lane0.u_work0/1``, ``u_lane1.u_work0/1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - work buffer, position p in bank parity(p) at address p[9:0]
+
+The two operands of any radix-2 butterfly differ in one bit, so they always
+lie in different work banks. Each two-port bank reads on port B and writes on
+port A. After a transform, X[2i] and X[2i + 1] lie at positions that differ only
+in bit 10, so the copy to the spectrum reads both in one cycle and writes
+address i of both spectrum banks.
+
+In the multiply pass both lanes step through k in pairs (2i, 2i + 1) and share
+one code read every 4 cycles. Lane j reads X[(k + m_j) mod 2048]. When m_0 and
+m_1 have the same parity, lane 1 takes each pair in the order 2i + 1, 2i, so
+that the two reads of a cycle always fall in different spectrum banks.
+
+Every BIST input is tied to 0, and A_DLY and B_DLY are tied to 1.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_acq``
+     - 9.43 ns (106 MHz)
+     - the engine, sample and channel-manager ports
+   * - ``hclk``
+     - 20 ns (50 MHz), asynchronous to ``clk_acq``
+     - AHB-Lite slave and its registers
+
+In mode ``shift`` both clocks run at 40 ns (25 MHz). ``rst_acq_n`` is asserted
+asynchronously and released through ``acq_reset_sync``, which passes the pin
+straight through while ``test_mode`` is 1 so that scan shift never resets the
+domain. ``hresetn`` clears the ``hclk`` domain directly and is timed as an
+``hclk`` input with the AHB budget. The configuration copy and the status bits
+cross through ``acq_sync``.
+
+Clock gates (``acq_clock_gate``, sg13g2_slgcp_1) stop each lane, the capture
+unit, the code generator and the peak units while they are idle. ``scan_en``
+drives their test enable. Every flop is a scan flop in one of 8 chains, 7 on
+``clk_acq`` and 1 on ``hclk``, stitched by location after global placement.
+The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
+(both at 1).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``acq``
+     - top level: units, memory wrappers, clock gates, scan ports
+   * - ``acq_capture``
+     - writes samples into the snapshot memory, 8 a word; reads them out as 16-bit complex, with the optional rotation
+   * - ``acq_codegen``
+     - C/A code from G1 and G2, PRN 1 to 32, at 2,048 samples a code period
+   * - ``acq_fft``
+     - transform engine of one lane: butterfly schedule, bank mapping, butterfly datapath, block floating point
+   * - ``acq_specmul``
+     - multiply pass of one lane: shifted spectrum addressing, code bin select, product into the work buffer
+   * - ``acq_peak``
+     - best and second magnitude with the code phase of the best
+   * - ``acq_lane``
+     - one lane: ``acq_fft``, ``acq_specmul``, ``acq_peak`` and its two work banks
+   * - ``acq_twiddle``
+     - quarter-wave table of 4,096-point roots of unity
+   * - ``acq_seq``
+     - request decode, slot schedule, bank and twiddle arbitration, result queue
+   * - ``acq_ahb``
+     - AHB-Lite slave, registers, configuration copy, status synchronizers
+   * - ``acq_sram_2p_1024x32``, ``acq_sram_1p_512x64``, ``acq_sram_1p_256x32``
+     - memory wrappers with the pin registers
+   * - ``acq_clock_gate``, ``acq_sync``, ``acq_reset_sync``
+     - clock gate, two-flop synchronizer, reset synchronizer with test bypass
+
+Floorplan
+---------
+
+The outline is about 1.6:1, long side east-west, at 54% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - six 2P 1024x32 macros, 685.49 x 385.37 um each
+     - 1,585,000 um2
+   * - 1P 512x64, 784.48 x 191.34 um
+     - 150,100 um2
+   * - 1P 256x32, 416.64 x 118.78 um
+     - 49,500 um2
+   * - all macros
+     - 1,784,600 um2
+   * - standard cells, estimate before synthesis
+     - 700,000 um2
+   * - core at 54%
+     - 4.6 mm2, about 2,710 x 1,700 um
+
+The outline is fixed at RTL freeze from the measured synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, north to south
+     - Contents
+   * - north macro row, pins facing south
+     - ``u_lane0.u_work0``, ``u_spec0``, ``u_lane1.u_work0``
+   * - datapath spine
+     - lane 0 (west), spectrum slices, copy path and twiddle table (middle), lane 1 (east)
+   * - south macro row, mirrored, pins facing north
+     - ``u_lane0.u_work1``, ``u_spec1``, ``u_lane1.u_work1``
+   * - control band
+     - ``u_snap`` (west) and ``u_code`` (middle), pins facing north; capture, code generator, sequencer and result queue (east); AHB slave and synchronizers (south edge)
+
+Three macro columns of 685.49 um with two gaps of 60 um take 2,177 um of the
+2,710. Each column of two macros and the spine between them forms one lane, and
+the middle column is the spectrum. The gaps carry the code spectrum and the
+snapshot samples up to the spine. The sample port enters at the west end,
+next to the capture logic, and the channel-manager port leaves at the east end,
+where lane 1 and the result queue sit.
+
+The bit-slice registers of bit i of a bank sit in a column under that bit's
+read pin B_DOUT[i] and write pin A_DIN[i]. The slice script reads every pin
+position from the macro master, mirrored for the south row, and uses no formula.
+The read pins lie at 2.19 + 17.68 i um from the macro's left edge for I and
+from 401 um for Q. The address, clock and enable pins take 307 to 379 um and
+keep their own registers. A row of free sites is left along each pin edge for
+hold delay cells and tie cells. No net from an SRAM data pin to its register
+may be longer than 150 um.
+
+The power grid has Metal1 rails, Metal5 straps that also cross the SRAMs'
+Metal4 supply pins, and TopMetal1 straps that carry the block's VDD and VSS
+pins. TopMetal2 belongs to the chip. Signals route on Metal1 to TopMetal1, and
+above a macro only on Metal5 and TopMetal1. The clocks enter at the south edge.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget
+     - Left inside, after 0.28 ns uncertainty
+   * - sample
+     - west
+     - input 3.4 ns
+     - 5.75 ns
+   * - channel manager
+     - east
+     - input and output 6.1 ns
+     - 3.05 ns
+   * - AHB-Lite
+     - south
+     - input and output 10 ns
+     - 9.72 ns
+   * - test
+     - south
+     - input and output 18 ns, 40 ns period
+     - 21.72 ns
+
+Every port is driven by sg13g2_buf_4 and loaded with 20 fF. The channel manager
+drives and samples its side from unregistered arbitration, so every ``cm_``
+output leaves from a register at the east edge, and each ``cm_`` input reaches
+a register through one level of logic.
