@@ -134,8 +134,8 @@ index a = j << (t + 1):
 * ``A' = sat(rnd(sum, e))``,
 * ``B' = sat(rnd(diff * W(a), 14 + e))``, each component rounded once,
 
-where e is 1 when any output of the previous stage had a size above 2^14, and 0
-otherwise. For stage 0 the previous stage is the load or the multiply pass. The
+where e is 1 when any output of the previous stage, as written after
+saturation, had a size above 2^14, and 0 otherwise. For stage 0 the previous stage is the load or the multiply pass. The
 transform's exponent counts the stages with e = 1. After stage 10, position p
 holds X[bitrev(p)], with bitrev over 11 bits.
 
@@ -147,7 +147,11 @@ Code spectrum
 ~~~~~~~~~~~~~
 
 Each bin of the code's transform is quantized to ``q = clamp(rnd(v, 8), -127,
-127)`` per component and stored conjugated, as (qI, -qQ) at 8 bits each.
+127)`` per component and stored conjugated, as (qI, -qQ) at 8 bits each. Block
+floating point keeps the code spectrum near 2^14, so real codes give values up
+to about 70 and the clamp acts only on the extreme values of the arithmetic
+cases. We keep the shift of 8 so that no code can reach the clamp in normal
+use.
 
 Multiply pass
 ~~~~~~~~~~~~~
