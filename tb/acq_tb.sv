@@ -607,12 +607,10 @@ module acq_tb;
   // Asserts rst_acq_n with the given case already offered, so that it is
   // taken in the first cycle that cm_req_ready allows, and checks that
   // STATUS.ENGINE_READY reads 0 and then 1.
-  task automatic engine_reset_then_search(search_case entry);
+  task automatic engine_reset_with_offer(search_case entry);
     int accepted_start = accepted;
-    int done_start = searches_done;
 
     assert_engine_reset();
-    ready_mode = READY_HIGH;
     @(negedge clk_acq);
     offer_case(entry);
     cm_req_valid = 1'b1;
@@ -626,7 +624,6 @@ module acq_tb;
     @(negedge clk_acq);
     cm_req_valid = 1'b0;
     wait_status(ENGINE_READY, ENGINE_READY, 8);
-    wait_searches(done_start + 1);
   endtask
 
   // TESTS
@@ -660,10 +657,20 @@ module acq_tb;
     search_case small_case = load_case("small");
     search_case tiny_case = load_case("tiny");
     int first;
+    int done;
 
     sample_mode = SAMPLES_EVERY;
     ready_mode = READY_HIGH;
     start_up();
+
+    // reset during the capture, then during the first transforms
+    offer_case(tiny_case);
+    send_request();
+    wait_cycles(1000);
+    engine_reset_with_offer(tiny_case);
+    while (capture_active)
+      @(tick);
+    wait_cycles(6000);
 
     // odd number of writes, reset while the search runs and a result waits
     // The writes wait until the copy pulled by the request has surely been
@@ -671,8 +678,7 @@ module acq_tb;
     first = results_taken;
     ready_mode = READY_LIMIT;
     ready_limit = first + 1;
-    offer_case(small_case);
-    send_request();
+    engine_reset_with_offer(small_case);
     wait_cycles(1000);
     ahb_write(ADDR_CONFIG, 32'h0000_0501);
     ahb_write(ADDR_CONFIG, 32'h0000_0200);
@@ -681,7 +687,10 @@ module acq_tb;
     while (!cm_res_valid)
       @(tick);
     wait_cycles(5);
-    engine_reset_then_search(centre_case);
+    ready_mode = READY_HIGH;
+    done = searches_done;
+    engine_reset_with_offer(centre_case);
+    wait_searches(done + 1);
 
     // even number of writes, reset while the last result waits
     write_config(tiny_case.config_value);
@@ -694,7 +703,9 @@ module acq_tb;
     while (!cm_res_valid)
       @(tick);
     wait_cycles(5);
-    engine_reset_then_search(centre_case);
+    ready_mode = READY_HIGH;
+    engine_reset_with_offer(centre_case);
+    wait_searches(done + 2);
   endtask
 
   task automatic test_bus_reset();
@@ -1135,7 +1146,7 @@ module acq_tb;
     wait_cycles(20);
     if (expected.size() != 0)
       fail($sformatf("%0d results never arrived", expected.size()));
-    $display("%s: %0d requests taken, %0d results compared", test_name, accepted, results_taken);
+    $display("%s: %0d requests taken, %0d results compared in %0d cycles", test_name, accepted, results_taken, cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
