@@ -148,6 +148,25 @@ def tie_case():
                 model.encode_config(True, 0), satellites)
 
 
+def lobe_case():
+    # Code phases from 1024 up enter the peak unit's second list. A half-sample
+    # delay there puts the best and three main-lobe neighbours at the top of
+    # that list, so the second is its fifth entry.
+    satellites = [Satellite(4, 1729.5, 0, 0.5, 0.8)]
+    return Case("lobe", noisy_snapshot(satellites, 509), model.encode_request(4, 1, 0),
+                model.encode_config(True, 0), satellites)
+
+
+def sweep_case():
+    satellites = [
+        Satellite(13, 1900, 3000, 0.7, 0.2),
+        Satellite(21, 250.5, 3000, 2.2, 0.2),
+        Satellite(30, 1333, 3000, 4.0, 0.2),
+    ]
+    return Case("sweep", noisy_snapshot(satellites, 510), model.encode_request(10, 23, 0),
+                model.encode_config(True, 3), satellites)
+
+
 def malformed_case():
     satellites = []
     return Case("malformed", noisy_snapshot(satellites, 508), model.encode_request(30, 4, 2),
@@ -215,6 +234,17 @@ def check_delay(results):
     return f"  main lobe |r| at phases 99..102: {lobe}, second {result.second}"
 
 
+def check_lobe(results):
+    result = results[0]
+    magnitude = result.magnitude
+    lower = magnitude[:1024]
+    upper = np.sort(magnitude[1024:])[::-1]
+    rank = int(np.sum(upper > result.second))
+    if result.code_phase < 1024 or lower.max() >= result.second or rank < 4:
+        raise CaseError("lobe: second does not come from below the main lobe in the upper half")
+    return f"  best {result.best} at phase {result.code_phase}, second {result.second} below {rank} upper-half magnitudes"
+
+
 def check_strong(results):
     rotated = [result for result in results if result.rotated]
     counts = {
@@ -269,8 +299,8 @@ def summarize(case, results, words):
 
 def main():
     builders = [workload_case, small_case, tiny_case, centre_case, strong_case,
-                delay_case, tie_case, malformed_case]
-    checks = {"tie": check_tie, "delay": check_delay, "strong": check_strong}
+                delay_case, tie_case, lobe_case, sweep_case, malformed_case]
+    checks = {"tie": check_tie, "delay": check_delay, "strong": check_strong, "lobe": check_lobe}
     failed = False
     for builder in builders:
         case = builder()

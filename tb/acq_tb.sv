@@ -1010,6 +1010,12 @@ module acq_tb;
     start_up();
     run_search(load_case("delay"));
     run_search(load_case("tie"));
+
+    // main lobe in the upper half, second below it
+    run_search(load_case("lobe"));
+
+    // PRN 10 to 32 at one Doppler
+    run_search(load_case("sweep"));
   endtask
 
   task automatic test_small();
@@ -1133,7 +1139,7 @@ module acq_tb;
         test_arith();
       end
       "peak": begin
-        cycle_limit = 150000;
+        cycle_limit = 900000;
         test_peak();
       end
       "small": begin

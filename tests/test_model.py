@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import acq_model as model  # noqa: E402
 
-CASE_NAMES = ["workload", "small", "tiny", "centre", "strong", "delay", "tie", "malformed"]
+CASE_NAMES = ["workload", "small", "tiny", "centre", "strong", "delay", "tie", "malformed", "lobe", "sweep"]
 
 
 # ROUNDING
