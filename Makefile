@@ -1,0 +1,142 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad -exit -no_init -no_splash
+OPENROAD_PYTHON ?= openroad -python -exit -no_splash
+SIGNOFF ?= signoff
+
+DESIGN := acq
+BUILD := build
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc", [])))')
+RTL_HEADERS := $(foreach dir,$(RTL_INCLUDE),$(wildcard $(dir)/*.svh))
+SETTINGS := flow/settings.tcl
+SDC := flow/acq.sdc
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export MODE ?= func
+export RTL_FILES RTL_INCLUDE
+
+# A stage runs again when the content of its inputs changes. Its inputs.sha
+# holds a digest of its own scripts and of the previous stage's inputs.sha,
+# and is rewritten only when that digest changes.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define timed
+	@echo "$(1) started"
+	@start=$$(date +%s); \
+	$(2) > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+endef
+
+.PHONY: all synth floorplan place picture check-floorplan early ci cases model-test clean FORCE
+FORCE:
+
+all: place
+
+# SYNTHESIS
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call digest,design.json $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/abc.script $(SETTINGS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	$(call timed,synth,STAGE_DIR=$(@D) $(YOSYS) -c flow/synth.tcl)
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+# FLOORPLAN, MACROS, PINS, SLICES, POWER GRID
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call digest,$(BUILD)/synth/inputs.sha flow/floorplan.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
+	$(call timed,floorplan,STAGE_DIR=$(@D) NETLIST=$(BUILD)/synth/$(DESIGN).v $(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/macros/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/floorplan/inputs.sha flow/place_macros.py flow/flow_settings.py $(SETTINGS))
+
+$(BUILD)/macros/$(DESIGN).odb: $(BUILD)/macros/inputs.sha
+	$(call timed,macros,$(OPENROAD_PYTHON) flow/place_macros.py $(BUILD)/floorplan/$(DESIGN).odb $@)
+
+$(BUILD)/pins/inputs.sha: $(BUILD)/macros/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/macros/inputs.sha flow/place_pins.py flow/flow_settings.py $(SETTINGS))
+
+$(BUILD)/pins/$(DESIGN).odb: $(BUILD)/pins/inputs.sha
+	$(call timed,pins,$(OPENROAD_PYTHON) flow/place_pins.py $(BUILD)/macros/$(DESIGN).odb $@)
+
+$(BUILD)/slices/inputs.sha: $(BUILD)/pins/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/pins/inputs.sha flow/place_slices.py flow/flow_settings.py $(SETTINGS))
+
+$(BUILD)/slices/$(DESIGN).odb: $(BUILD)/slices/inputs.sha
+	$(call timed,slices,$(OPENROAD_PYTHON) flow/place_slices.py $(BUILD)/pins/$(DESIGN).odb $@)
+
+$(BUILD)/grid/inputs.sha: $(BUILD)/slices/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/slices/inputs.sha flow/grid.tcl $(SETTINGS))
+
+$(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha
+	$(call timed,grid,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/slices/$(DESIGN).odb $(OPENROAD) flow/grid.tcl)
+
+floorplan: $(BUILD)/grid/$(DESIGN).odb
+
+# PLACEMENT
+$(BUILD)/global/inputs.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/grid/inputs.sha flow/global_place.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/global/$(DESIGN).odb: $(BUILD)/global/inputs.sha
+	$(call timed,global,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/grid/$(DESIGN).odb $(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/scan/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/global/inputs.sha flow/stitch_scan.py flow/flow_settings.py $(SETTINGS))
+
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha
+	$(call timed,scan,$(OPENROAD_PYTHON) flow/stitch_scan.py $(BUILD)/global/$(DESIGN).odb $@)
+
+$(BUILD)/ties/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/scan/inputs.sha flow/share_ties.py flow/flow_settings.py $(SETTINGS))
+
+$(BUILD)/ties/$(DESIGN).odb: $(BUILD)/ties/inputs.sha
+	$(call timed,ties,$(OPENROAD_PYTHON) flow/share_ties.py $(BUILD)/scan/$(DESIGN).odb $@)
+
+$(BUILD)/place/inputs.sha: $(BUILD)/ties/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/ties/inputs.sha flow/detail_place.tcl flow/report.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	$(call timed,place,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/ties/$(DESIGN).odb $(OPENROAD) flow/detail_place.tcl)
+
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
+	$(OPENROAD_PYTHON) flow/picture.py $< $@
+
+place: $(BUILD)/place/$(DESIGN).odb
+
+# CHECKS
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).odb
+
+early: $(BUILD)/place/$(DESIGN).odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).odb
+
+# CONTINUOUS INTEGRATION
+ci: model-test
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# MODEL
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+picture: $(BUILD)/place/$(DESIGN).png
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/slices \
+	    $(BUILD)/grid $(BUILD)/global $(BUILD)/scan $(BUILD)/ties $(BUILD)/place

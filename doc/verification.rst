@@ -1,0 +1,74 @@
+Fagersta-ACQ verification
+=========================
+
+The engine is verified at its ports against the reference model in
+``model/``. The model implements the arithmetic of the plan bit for bit and
+writes the bench's cases into ``tests/cases``. The self-checking bench
+``tb/acq_tb.sv`` drives the snapshot, writes ``CONFIG`` over AHB, sends the
+request and compares every result word with the model's. It was written from
+the interface note and uses the ports only.
+
+Model tests
+-----------
+
+``tests/test_model.py`` checks the model's arithmetic cases of design review
+R5 (the 45-degree overflow, one rounding with the halving, the code clamp), the
+rounding function, the first ten chips of every PRN against IS-GPS-200 (table
+3-Ia), the twiddle symmetry, the transform against a floating-point FFT, the
+peak rules, and that every committed case file still equals the model's output.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - case ``workload`` (two PRNs, W = 6, half bins on) at 2.048 Msps with ``cm_res_ready`` high; prints the figures
+   * - ``test=engine_reset``
+     - ``rst_acq_n`` alone during capture, the first transforms, mid-search and with the last result waiting, after odd and even numbers of ``CONFIG`` writes; a request in the first cycle ``cm_req_ready`` allows (R2)
+   * - ``test=bus_reset``
+     - ``hresetn`` alone mid-search, a transfer in the first cycle after its release (R3), a search that waits over a bus reset and takes the defaults (R11)
+   * - ``test=handshake``
+     - back-to-back requests, ready held for two cycles, ready toggling every cycle, long result stalls (R1)
+   * - ``test=malformed``
+     - every kind of malformed request, and a request offered while busy
+   * - ``test=registers``
+     - ``ID``, ``CONFIG`` with every size and byte lane, unmapped addresses, read-only writes, ``STATUS.BUSY``
+   * - ``test=arith``
+     - case ``strong`` at full scale with halving and saturation (R5), case ``centre`` with a Doppler centre and no half bins
+   * - ``test=peak``
+     - cases ``delay`` and ``tie`` (R6), ``lobe`` (the second from the fifth entry of the peak unit's second list) and ``sweep`` (PRNs 10 to 32)
+   * - ``test=small``
+     - case ``small`` with random result stalls and sample gaps, two seeds and two ``hclk`` phases
+   * - ``test=engine_reset +hclk_phase_ns=14.2``
+     - the engine reset run at another ``hclk`` phase
+
+Every run checks the port protocol throughout, and samples are offered in the
+cycle right after the request in most runs (R12). Assertions in the RTL check
+the butterfly loop in every stage and that no multiply pass reads a spectrum
+address before its copy (R7).
+
+Coverage and mutants
+--------------------
+
+In sign-off's run of coverage and mutants (``--only
+design,bench,coverage,mutants``, the run recorded under ``runs/``), the
+bench reached 99.9% of the RTL's lines and 99.8% of its branches, and caught 30
+of 30 mutants over all modules and 16 of 20 in control logic. The four control
+mutants that survive change nothing that a port can show:
+
+* ``acq_fft`` code step stuck on outside a code copy: it only changes the code
+  memory's write data while the memory does not write.
+* ``acq_seq`` capture read start without a reset: the sequencer is held in its
+  first state during reset, so the register is loaded with 0 at every clock
+  edge of the reset, and the capture unit is itself in reset.
+* ``acq_lane`` busy ignored for a transform command: the sequencer issues a
+  transform only when every lane is idle.
+* ``acq_lane`` peak clock enable stuck at 1: the peak unit's clock then runs
+  while it is idle, which costs power only.
+
+These four reasons were checked with assertions in a scratch copy of the RTL
+over all bench runs, not by a proof.

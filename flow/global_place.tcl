@@ -1,0 +1,23 @@
+source flow/settings.tcl
+set_thread_count $threads
+set out_dir $::env(STAGE_DIR)
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $::env(INPUT_DB)
+read_sdc flow/acq.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_place
+
+# ROUTING MODEL
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven \
+    -density $place_density -pad_left $place_pad_global -pad_right $place_pad_global
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $out_dir/$design.odb
