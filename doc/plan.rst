@@ -323,12 +323,29 @@ The outline is about 1.6:1, long side east-west, at 54% starting utilization.
      - 49,500 um2
    * - all macros
      - 1,784,600 um2
-   * - standard cells, estimate before synthesis
-     - 700,000 um2
-   * - core at 54%
-     - 4.6 mm2, about 2,710 x 1,700 um
+   * - standard cells with scan flops, after synthesis (run place-2)
+     - 602,900 um2
+   * - core at 54%, (1,784,600 + 602,900) / 0.54
+     - 4.42 mm2, 2,658.24 x 1,663.20 um at 1.6:1
+   * - die, with a ring of about 10 um around the core
+     - 2,678.40 x 1,685.88 um
 
-The outline is fixed at RTL freeze from the measured synthesized area.
+The estimate before synthesis was 700,000 um2 of cells and a core of about
+2,710 x 1,700 um. The flow derives the core from the synthesized area in every
+run, and the outline is fixed at RTL freeze.
+
+Cell count
+~~~~~~~~~~
+
+The plan expected about 33,000 cells as placed. Synthesis of the two-lane RTL
+gives 29,304 logic cells, 4,620 flops and 6 clock gates, and run place-2 holds
+43,234 cells after placement, with 4,044 buffers, 4,044 inverters and 1,216 tie
+cells, before the clock tree and hold repair. The two peak units alone take
+about 9,100 cells and the twiddle table about 2,200. The count is about 30%
+over the plan with no unit missing or duplicated, so we keep two lanes and take
+about 45,000 cells as placed, hold cells included, as the planned size. The
+specification's limits set 66,000 cells as the planned size for the
+synthesis size check, so that check is not at risk.
 
 .. list-table::
    :header-rows: 1
