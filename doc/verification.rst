@@ -72,3 +72,35 @@ mutants that survive change nothing that a port can show:
 
 These four reasons were checked with assertions in a scratch copy of the RTL
 over all bench runs, not by a proof.
+
+Own checks
+----------
+
+Sign-off does not trace scan chains or look at the SRAM clock pins, so the
+project keeps four short scripts of its own. Each was seen to fail on a
+deliberately broken copy of its input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+     - Fails on
+   * - ``scripts/scan_shift.py``
+     - Traces each chain from ``scan_in[k]`` to ``scan_out[k]`` in the netlist of a database, shifts a PRBS15 pattern through all eight chains in mode shift, and reads it back intact. Every synchronizer flop must hold a 0 and a 1 (R4), and no chain may end on a synchronizer's first stage.
+     - a flop that stops shifting, a chain that ends on a first stage, a broken reset bypass
+   * - ``scripts/four_state.sh``
+     - Icarus four-state simulation of the RTL and of the synthesized netlist through both resets, a request and AHB traffic. No output may be X or Z once the resets have acted.
+     - a flop whose reset is cut
+   * - ``scripts/check_slices.py``
+     - No net from an SRAM data pin to its first register is longer than 150 um, and every pin register is fixed within half a bit pitch of its pin's column (40 um for the single-port macros, whose pitch is too narrow for a register per column).
+     - a pin register moved by 200 um
+   * - ``scripts/clock_report.py``
+     - Clock arrival at each SRAM clock pin against its own pin registers, at the slow and fast corners, within 150 ps.
+     - a delayed SRAM clock pin
+
+The scan bench uses cells generated from the Liberty files and SRAM stubs,
+since in mode shift nothing that the SRAMs drive reaches a flop. The netlist
+run of the four-state check uses the same cells. Before routing,
+``check_slices.py`` measures pin-to-pin Manhattan distance and says so in its
+output.
