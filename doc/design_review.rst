@@ -27,7 +27,7 @@ the plan and the requirements. The status column says what has run so far.
        ``cm_req_ready`` is a register computed from the raw ``cm_req_valid``.
        The accepted request depth is one.
      - bench run ``test=handshake``
-     - open
+     - passes in sign-off's bench check
    * - R2
      - A pushed toggle for the configuration loses its parity when
        ``clk_acq`` alone is reset, so the next search runs on defaults while
@@ -36,7 +36,7 @@ the plan and the requirements. The status column says what has run so far.
      - The engine pulls the configuration at reset release and at each
        request. ``cm_req_ready`` stays low until the first copy after reset.
      - bench run ``test=engine_reset``, after odd and even write counts
-     - open
+     - passes in sign-off's bench check
    * - R3
      - Behind a reset synchronizer, the first AHB transfer after ``hresetn``
        is dropped.
@@ -44,14 +44,14 @@ the plan and the requirements. The status column says what has run so far.
      - ``hresetn`` clears the ``hclk`` domain directly and is timed as an
        ``hclk`` input with the AHB budget.
      - bench run ``test=bus_reset``, gate simulation of the same run
-     - open
+     - passes on the RTL and, in sign-off's gatesim check, on the synthesized and placed netlists
    * - R4
      - Scan shift through the reset synchronizer clears the whole domain.
      - high
      - ``acq_reset_sync`` passes the reset pin through while ``test_mode`` is
        1.
      - scan shift simulation through every chain (after scan insertion)
-     - open
+     - scan_shift.py passes on the placed and clock-tree databases
    * - R5
      - Block floating point wraps at 46,340, rounds twice, and code values
        round to 128.
@@ -61,7 +61,7 @@ the plan and the requirements. The status column says what has run so far.
        conjugation.
      - model tests of the arithmetic cases; bench run ``test=arith`` on the
        full-scale case ``strong``
-     - open
+     - model tests and ``test=arith`` pass
    * - R6
      - The second magnitude is the main lobe, and ties follow bit-reversed
        order.
@@ -70,7 +70,7 @@ the plan and the requirements. The status column says what has run so far.
        circularly. The lower phase wins a tie. The peak unit keeps the six
        largest entries.
      - model tests; bench run ``test=peak`` on cases ``delay`` and ``tie``
-     - open
+     - model tests and ``test=peak`` pass
    * - R7
      - Slot 8 takes about 14,430 cycles, so a slot 9 started at 13,400 reads
        spectrum addresses not yet copied.
@@ -78,7 +78,7 @@ the plan and the requirements. The status column says what has run so far.
      - Slot 9 starts when the copy ends.
      - assertion in ``acq_seq`` in every bench run; ``FIGURE prn_cycles`` of
        ``test=workload``
-     - open
+     - assertion held in every run; prn_cycles 189,656
    * - R8
      - Counting ``prn_cycles`` from the request counts the capture once per
        PRN.
@@ -86,7 +86,7 @@ the plan and the requirements. The status column says what has run so far.
      - ``prn_cycles`` counts from the end of capture, and ``capture_cycles``
        is printed apart.
      - ``test=workload`` prints both, and the goal in the limits uses them
-     - open
+     - both figures printed; the goal is judged in a whole sign-off run
    * - R9
      - A pin formula puts the slice registers of bit 15 inside the address
        pins.
@@ -94,7 +94,7 @@ the plan and the requirements. The status column says what has run so far.
      - The slice script reads every ``B_DOUT[i]`` and ``A_DIN[i]`` position
        from the macro master.
      - ``scripts/check_floorplan.py`` after placement
-     - open
+     - check_floorplan.py and check_slices.py pass after placement
    * - R10
      - About 700 hold cells and tie cells for 1,865 constant macro pins are
        missing from the estimate.
@@ -102,7 +102,7 @@ the plan and the requirements. The status column says what has run so far.
      - Counted in the estimate, with a free row of sites along each pin edge.
      - cell report by kind of the placed run; hold at both corners in the
        first full pass
-     - open
+     - placed cell report in the plan; hold at both corners open until routing
    * - R11
      - After the first copy, request and acknowledge of a toggle handshake both
        stand at 1. ``hresetn`` alone clears the acknowledge, and a search taken
@@ -113,7 +113,7 @@ the plan and the requirements. The status column says what has run so far.
        resets to 1 and the holding register has no reset, so a search that
        waits over a bus reset takes the defaults.
      - bench run ``test=bus_reset`` with a search taken around ``hresetn``
-     - open
+     - passes in sign-off's bench check
    * - R12
      - Sample 0 of the snapshot was undefined. Starting capture after the
        configuration copy moves every code phase by one sample with the clock
@@ -123,7 +123,7 @@ the plan and the requirements. The status column says what has run so far.
        capture does not wait for the copy.
      - bench runs with samples in the first cycle after the request and with
        two ``hclk`` phases
-     - open
+     - passes in sign-off's bench check
    * - R13
      - The coding of the 2-bit samples was not specified. Reading sign and
        magnitude as two's complement biases every component and costs about
@@ -133,4 +133,4 @@ the plan and the requirements. The status column says what has run so far.
        the interface, the capture unit, the model and the bench.
      - every bench run compares against the model, whose sample table is
        typed from the interface
-     - open
+     - passes in sign-off's bench check
