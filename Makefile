@@ -7,6 +7,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -no_splash
 OPENROAD_PYTHON ?= openroad -python -exit -no_splash
 SIGNOFF ?= signoff
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 DESIGN := acq
 BUILD := build
@@ -37,7 +38,7 @@ define timed
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place picture check-floorplan early ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route final signoff picture check-floorplan early ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -86,7 +87,7 @@ floorplan: $(BUILD)/grid/$(DESIGN).odb
 
 # PLACEMENT
 $(BUILD)/global/inputs.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/grid/inputs.sha flow/global_place.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/grid/inputs.sha flow/global_place.tcl flow/constraints.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/global/$(DESIGN).odb: $(BUILD)/global/inputs.sha
 	$(call timed,global,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/grid/$(DESIGN).odb $(OPENROAD) flow/global_place.tcl)
@@ -104,7 +105,7 @@ $(BUILD)/ties/$(DESIGN).odb: $(BUILD)/ties/inputs.sha
 	$(call timed,ties,$(OPENROAD_PYTHON) flow/share_ties.py $(BUILD)/scan/$(DESIGN).odb $@)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/ties/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/ties/inputs.sha flow/detail_place.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/ties/inputs.sha flow/detail_place.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call timed,place,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/ties/$(DESIGN).odb $(OPENROAD) flow/detail_place.tcl)
@@ -113,6 +114,60 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
 	$(OPENROAD_PYTHON) flow/picture.py $< $@
 
 place: $(BUILD)/place/$(DESIGN).odb
+
+# CLOCK TREE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/place/inputs.sha flow/cts.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	$(call timed,cts,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/$(DESIGN).odb $(OPENROAD) flow/cts.tcl)
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+# ROUTING
+$(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/cts/inputs.sha flow/global_route.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
+	$(call timed,groute,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/cts/$(DESIGN).odb $(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/shift/inputs.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/groute/inputs.sha flow/shift_hold.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/shift/$(DESIGN).odb: $(BUILD)/shift/inputs.sha
+	$(call timed,shift,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/groute/$(DESIGN).odb $(OPENROAD) flow/shift_hold.tcl)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/shift/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/shift/inputs.sha flow/detail_route.tcl $(SETTINGS))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	$(call timed,route,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/shift/$(DESIGN).odb $(OPENROAD) flow/detail_route.tcl)
+
+route: $(BUILD)/route/$(DESIGN).odb
+
+# FINAL VIEWS AND GDS
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/route/inputs.sha flow/final.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(OPENROAD) flow/final.tcl)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
+	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(BUILD)/final/$(DESIGN).def $@)
+
+final: $(BUILD)/final/$(DESIGN).gds
+
+# SIGN-OFF
+# Every check runs, and the target fails if any of them failed.
+signoff: $(BUILD)/final/$(DESIGN).gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/final/$(DESIGN).odb || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_slices.py $(BUILD)/final/$(DESIGN).odb || status=1; \
+	$(OPENROAD_PYTHON) scripts/clock_report.py $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/final/$(DESIGN).odb || status=1; \
+	scripts/four_state.sh $(BUILD)/synth/$(DESIGN).v || status=1; \
+	exit $$status
 
 # CHECKS
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
@@ -139,4 +194,5 @@ picture: $(BUILD)/place/$(DESIGN).png
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/slices \
-	    $(BUILD)/grid $(BUILD)/global $(BUILD)/scan $(BUILD)/ties $(BUILD)/place
+	    $(BUILD)/grid $(BUILD)/global $(BUILD)/scan $(BUILD)/ties $(BUILD)/place \
+	    $(BUILD)/cts $(BUILD)/groute $(BUILD)/shift $(BUILD)/route $(BUILD)/final

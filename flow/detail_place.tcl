@@ -5,7 +5,7 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 read_db $::env(INPUT_DB)
-read_sdc flow/acq.sdc
+source flow/constraints.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -38,5 +38,57 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# MACROS
+# check_placement judges the standard cells, so every macro is held here to
+# the core, the manufacturing grid and the other macros' outlines.
+set block [ord::get_db_block]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {![$macro isFixed]} {
+        error "macro [$macro getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro [$macro getName] reaches outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "macro [$macro getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $macro && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "macros [$macro getName] and [$other getName] overlap"
+        }
+    }
+}
+
+# SUPPLIES
+# Buffers from the repair steps come without supply connections.
+global_connect
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
 write_db $out_dir/$design.odb
 source flow/report.tcl
+
+# SHIFT MODE CONSTRAINTS
+# The stage runs in mode func. The SDC is read once more in mode shift, so
+# that a name or an endpoint missed only there also stops the flow.
+set ::env(MODE) shift
+source flow/constraints.tcl

@@ -5,7 +5,10 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 read_db $::env(INPUT_DB)
-read_sdc flow/acq.sdc
+# The scan chains are stitched after this stage, and every SCD pin is still
+# open, so only the names in the SDC are checked here.
+set check_endpoints 0
+source flow/constraints.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_place
 

@@ -102,6 +102,19 @@ close $channel
 set channel [open $report_dir/summary.rpt w]
 puts $channel "worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
 puts $channel "total negative setup slack [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
+foreach scene [sta::scenes] {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+    puts $channel "corner $scene worst setup slack [format %.3f $setup] ns, worst hold slack [format %.3f $hold] ns"
+}
+set sram_inputs [get_pins -quiet -regexp {.*u_macro/[AB]_(ADDR|DIN|MEN|WEN|REN)(\[\d+\])?}]
+foreach scene [sta::scenes] {
+    set paths [find_timing_paths -to $sram_inputs -path_delay min -scenes $scene -group_path_count 1]
+    if {[llength $paths]} {
+        set path [lindex $paths 0]
+        puts $channel "corner $scene worst hold slack at SRAM inputs [format %.3f [get_property $path slack]] ns ([get_full_name [get_property $path endpoint]])"
+    }
+}
 puts $channel "utilization [format %.1f $utilization]% (cells and macros over the core)"
 puts $channel ""
 puts $channel [join $summary "\n"]

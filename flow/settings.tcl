@@ -99,3 +99,27 @@ set setup_margin 0.0
 set place_pad_global 1
 set place_pad_detail 0
 set max_fanout 8
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most
+# 8 sinks and the trunk is buffered every 100 um.
+set macro_clock_names {A_CLK B_CLK}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 50
+set clock_buffer_distance 100
+set hold_margin 0.08
+
+# ROUTING
+set layer_adjustments {
+    Metal2    0.65
+    Metal3    0.50
+    Metal4    0.15
+    Metal5    0.15
+    TopMetal1 0.15
+}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -171,6 +171,21 @@ module acq_capture (
     code_q <= snap_rd_data[{select_q, 2'b00} +: 4];
   end
 
+  // TWIDDLE INPUT REGISTERS
+  // The twiddle table sits in the middle of the spine, far from this unit, so
+  // its values and the matching sample are registered here before any
+  // arithmetic.
+  logic signed [15:0] twiddle_cos_q;
+  logic signed [15:0] twiddle_sin_q;
+  logic [3:0]         operand_code_q;
+  logic               operand_valid_q;
+
+  always_ff @(posedge clk) begin
+    twiddle_cos_q  <= rotate_q ? twiddle_cos : 16'sd16384;
+    twiddle_sin_q  <= rotate_q ? twiddle_sin : 16'sd0;
+    operand_code_q <= code_q;
+  end
+
   // ROTATION TERMS
   // Plain read-out runs through the same arithmetic with c = 16384 and s = 0,
   // which gives exactly 1024 v.
@@ -188,18 +203,18 @@ module acq_capture (
   logic               sign_q_q;
   logic               term_valid_q;
 
-  assign cos_in     = rotate_q ? twiddle_cos : 16'sd16384;
-  assign sin_in     = rotate_q ? twiddle_sin : 16'sd0;
+  assign cos_in     = twiddle_cos_q;
+  assign sin_in     = twiddle_sin_q;
   assign cos_triple = 18'(cos_in) + (18'(cos_in) <<< 1);
   assign sin_triple = 18'(sin_in) + (18'(sin_in) <<< 1);
-  assign sign_i     = code_q[3];
-  assign sign_q     = code_q[1];
+  assign sign_i     = operand_code_q[3];
+  assign sign_q     = operand_code_q[1];
 
   always_ff @(posedge clk) begin
-    term_ic_q <= code_q[2] ? cos_triple : 18'(cos_in);
-    term_is_q <= code_q[2] ? sin_triple : 18'(sin_in);
-    term_qc_q <= code_q[0] ? cos_triple : 18'(cos_in);
-    term_qs_q <= code_q[0] ? sin_triple : 18'(sin_in);
+    term_ic_q <= operand_code_q[2] ? cos_triple : 18'(cos_in);
+    term_is_q <= operand_code_q[2] ? sin_triple : 18'(sin_in);
+    term_qc_q <= operand_code_q[0] ? cos_triple : 18'(cos_in);
+    term_qs_q <= operand_code_q[0] ? sin_triple : 18'(sin_in);
     sign_i_q  <= sign_i;
     sign_q_q  <= sign_q;
   end
@@ -244,13 +259,15 @@ module acq_capture (
   // OUTPUT CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_valid_q <= 1'b0;
       term_valid_q   <= 1'b0;
       sum_valid_q    <= 1'b0;
       output_valid_q <= 1'b0;
       output_index_q <= '0;
       read_busy_q    <= 1'b0;
     end else begin
-      term_valid_q   <= code_valid_q;
+      operand_valid_q <= code_valid_q;
+      term_valid_q   <= operand_valid_q;
       sum_valid_q    <= term_valid_q;
       output_valid_q <= sum_valid_q;
 

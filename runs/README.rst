@@ -1,10 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow on the committed RTL. Timing is setup at
-slow_1p08V_125C with the 0.28 ns uncertainty and 5% derates of flow/acq.sdc,
-before the clock tree (ideal clocks, placement parasitics). Area is standard
-cell area without the macros (1,784,595 um2).
+Each row is one run of the flow on the committed RTL. WNS and TNS are setup
+at slow_1p08V_125C with the 0.28 ns uncertainty and 5% derates of
+flow/acq.sdc. Up to detailed placement the clocks are ideal and the
+parasitics are placement estimates. From the clock tree on the clocks are
+propagated, and hold is the worst of slow_1p08V_125C and fast_1p32V_m40C.
+The parasitics are placement estimates after the tree, global-route
+estimates after global routing, and extracted from final-1 on. Area is
+standard cell area without the macros (1,784,595 um2) and without fill.
 
 .. list-table::
    :header-rows: 1
@@ -36,3 +40,48 @@ cell area without the macros (1,784,595 um2).
      - not run
      - 645,601
      - `First placement of the full RTL <place-twiddle-table.rst>`_
+   * - place-3
+     - detailed placement
+     - +0.091
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 645,601
+     - `Flow checks in the place stages <place-flow-checks.rst>`_
+   * - cts-1
+     - clock tree
+     - -0.021
+     - -0.082
+     - +0.072
+     - not run
+     - not run
+     - 741,277
+     - `First pass to GDS <route-first-pass.rst>`_
+   * - groute-1
+     - global route
+     - +0.008
+     - 0.000
+     - +0.072
+     - 0
+     - not run
+     - 748,627
+     - `First pass to GDS <route-first-pass.rst>`_
+   * - final-1
+     - GDS
+     - -0.373
+     - -2.194
+     - -0.076
+     - 0
+     - 0
+     - 748,627
+     - `First pass to GDS <route-first-pass.rst>`_
+   * - signoff-1
+     - sign-off run on final-1
+     - -1.096
+     - -12.41
+     - -0.122
+     - 0
+     - see record
+     - 748,627
+     - `First pass to GDS <route-first-pass.rst>`_

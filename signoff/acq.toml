@@ -1,5 +1,8 @@
 include = "signoff/acq.limits.toml"
 design = "design.json"
+# A flat block of 48,000 cells and eight SRAMs outlasts the default time-outs
+# of gate simulation and the decks.
+patience = 3
 
 [vars]
 stage = "final"

@@ -1,0 +1,51 @@
+source flow/settings.tcl
+set_thread_count $threads
+set out_dir $::env(STAGE_DIR)
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+source flow/constraints.tcl
+
+# NET NAMES
+# Two kinds of net name break the written views. buffer_ports leaves the old
+# net under the port's name, and the Verilog writer would join it to the port
+# again, which gives the port two drivers and a loop. A port's net named like
+# the register behind it reads in SPEF as a pin of that register, and its
+# coupling is lost. Both are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    set port [$block findBTerm $name]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+        $net rename ${name}_inner
+        puts "FINAL net $name renamed ${name}_inner"
+    } elseif {[$block findInst [string map {[ \\[ ] \\]} $name]] ne "NULL"} {
+        $net rename ${name}_net
+        puts "FINAL net $name renamed ${name}_net"
+    }
+}
+
+# VIEWS
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+write_verilog $out_dir/$design.v
+write_verilog -include_pwr_gnd $out_dir/${design}_power.v
+write_sdc -no_timestamp $out_dir/$design.sdc
+
+# PARASITICS
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $out_dir/$design.spef
+read_spef -corner slow $out_dir/$design.spef
+read_spef -corner fast $out_dir/$design.spef
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/report.tcl
