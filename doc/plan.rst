@@ -413,3 +413,27 @@ Every port is driven by sg13g2_buf_4 and loaded with 20 fF. The channel manager
 drives and samples its side from unregistered arbitration, so every ``cm_``
 output leaves from a register at the east edge, and each ``cm_`` input reaches
 a register through one level of logic.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit d84e63e on. The last change before the freeze
+registers the twiddle values inside the capture unit, because the first whole
+sign-off run (runs/signoff-1.rst) missed setup by 1.096 ns on that path. From
+here an RTL change needs a reason from a report, a review finding or a failing
+test, and its commit names the reason.
+
+The outline is fixed with the RTL. It follows from the synthesized area with
+scan flops of run place-2 at 54% utilization and 1.6:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core
+     - 2,658.24 x 1,663.20 um (4,421,184 um2)
+   * - die
+     - 2,678.40 x 1,685.88 um (4,515,461 um2)
+
+The die area joins the sign-off configuration as a goal on ``die_area_um2``.

@@ -5,12 +5,13 @@ design = "design.json"
 patience = 3
 
 [vars]
+build = "build"
 stage = "final"
 
 [files]
-synth = "build/synth/acq.v"
-odb = "build/$stage/acq.odb"
-gds = "build/final/acq.gds"
+synth = "$build/synth/acq.v"
+odb = "$build/$stage/acq.odb"
+gds = "$build/final/acq.gds"
 
 # MODES
 [[mode]]
@@ -92,3 +93,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# GOALS
+# The outline fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 4515461
