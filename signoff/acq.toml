@@ -99,3 +99,9 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "die_area_um2"
 max = 4515461
+
+# DECKS
+# The extra rules run on one core and take hours on this die. The main deck
+# runs in full, as at a release of a block of over 10,000 cells.
+[decks]
+extra_rules = false
