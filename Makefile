@@ -161,12 +161,12 @@ final: $(BUILD)/final/$(DESIGN).gds
 # Every check runs, and the target fails if any of them failed.
 signoff: $(BUILD)/final/$(DESIGN).gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/final/$(DESIGN).odb || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_slices.py $(BUILD)/final/$(DESIGN).odb || status=1; \
 	$(OPENROAD_PYTHON) scripts/clock_report.py $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/final/$(DESIGN).odb || status=1; \
-	scripts/four_state.sh $(BUILD)/synth/$(DESIGN).v || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/final/$(DESIGN).odb --work $(BUILD)/checks/scan_shift || status=1; \
+	FOUR_STATE_WORK=$(BUILD)/checks/four_state scripts/four_state.sh $(BUILD)/synth/$(DESIGN).v || status=1; \
 	exit $$status
 
 # CHECKS
@@ -174,11 +174,11 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).odb
 
 early: $(BUILD)/place/$(DESIGN).odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/place/$(DESIGN).odb
 
 # CONTINUOUS INTEGRATION
 ci: model-test
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -41,9 +41,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -balance_levels -repair_clock_nets -apply_ndr none
 
 # SRAMS ONTO THE REGISTER LEAVES
-# Each macro joins the leaf net that clocks most of its wrapper's registers.
-# Where that leaf is full, a copy of its buffer on the same parent net drives
-# the macro alone, so the macro stays at the depth of its registers.
+# A wrapper's registers can hang on many leaves, whose arrivals spread by
+# about 300 ps. Each macro joins the leaf whose arrival lies nearest the middle
+# of that spread, so that no register is clocked far from its macro. Where the
+# leaf is full, a copy of its buffer on the same parent net drives the macro
+# alone, so the macro stays at the depth of its registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set clocked {}
 foreach iterm $macro_clock_pins {
     dict lappend clocked [$iterm getInst] $iterm
@@ -57,10 +61,20 @@ dict for {macro pins} $clocked {
         }
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-            dict incr leaves [[$clock_pin getNet] getName]
+            set name [string map {\\ "" [ \\[ ] \\]} [$inst getName]]
+            dict set leaves [[$clock_pin getNet] getName] [get_property [get_pins $name/CLK] arrival_max_rise]
         }
     }
-    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set arrivals [lsort -real [dict values $leaves]]
+    set middle [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+    set leaf ""
+    dict for {net arrival} $leaves {
+        if {$leaf eq "" || abs($arrival - $middle) < $distance} {
+            set leaf $net
+            set distance [expr {abs($arrival - $middle)}]
+        }
+    }
+    puts "CTS [$macro getName]: [dict size $leaves] leaves from [format %.3f [lindex $arrivals 0]] to [format %.3f [lindex $arrivals end]] ns, $leaf at [format %.3f [dict get $leaves $leaf]] ns"
     set leaf_net [$block findNet $leaf]
     set loads [expr {[llength [$leaf_net getITerms]] - 1}]
     if {$loads + [llength $pins] <= $max_fanout} {
@@ -98,6 +112,13 @@ dict for {macro pins} $clocked {
 }
 global_connect
 
+# LONG CLOCK WIRES
+# A few registers at the west edge hang on a trunk net of about 1,000 um,
+# whose slew exceeds the clock limit at the typical corner. The macro pins
+# were joined by odb, so the estimates are made again first.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_length
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the registers' mean clock arrival, which exists only
 # now, so the SDC is read again.
@@ -116,7 +137,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # REPAIR
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

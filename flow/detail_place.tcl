@@ -24,7 +24,7 @@ foreach port {scan_en test_mode} {
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail

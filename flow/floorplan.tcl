@@ -72,14 +72,16 @@ foreach lib [[ord::get_db] getLibs] {
         set row_height [ord::dbu_to_microns [$site_object getHeight]]
     }
 }
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set derived_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+set derived_width [expr {$site_width * round($core_area / $derived_height / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts "FLOORPLAN standard cells with scan flops        [format %10.0f $cell_area] um2"
 puts "FLOORPLAN macros                                [format %10.0f $macro_area] um2"
 puts "FLOORPLAN core at [format %.0f [expr {100 * $core_utilization}]]% utilization              [format %10.0f $core_area] um2"
-puts "FLOORPLAN core at $core_aspect to 1                     [format %.2f $core_width] x [format %.2f $core_height] um"
+puts "FLOORPLAN derived core at $core_aspect to 1             [format %.2f $derived_width] x [format %.2f $derived_height] um"
+puts "FLOORPLAN frozen core                           [format %.2f $core_width] x [format %.2f $core_height] um"
+puts "FLOORPLAN frozen core utilization               [format %.3f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
 puts "FLOORPLAN die with margins of $core_margin_x and $core_margin_y um    [format %.2f $die_width] x [format %.2f $die_height] um"
 
 # OUTLINE AND ROWS

@@ -81,7 +81,7 @@ report_worst_slack -min
 
 # REPAIR ON ROUTED ESTIMATES
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

@@ -2,6 +2,7 @@ import os
 import sys
 
 import odb
+import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flow_settings
@@ -9,9 +10,11 @@ import flow_settings
 settings = flow_settings.load()
 source, target = sys.argv[1], sys.argv[2]
 
-db = odb.dbDatabase.create()
-odb.read_db(db, source)
-block = db.getChip().getBlock()
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(source)
+db = tech.getDB()
+block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
 rows = block.getRows()
@@ -61,10 +64,26 @@ for left, right in zip(columns, columns[1:]):
     column_x[right] = snap_x(column_x[left] + column_width + gap + site_width - 1)
 
 # ROWS OF MACROS
+# A macro edge on a row boundary lies under the Metal1 rail of the next row,
+# which shorts the rail to the macro's own Metal1 at its edge. Each macro
+# therefore takes whole rows with at least one row height to spare, and stands
+# in the middle of them, so that both edges are at least half a row from a
+# boundary.
+grid = db.getTech().getManufacturingGrid()
+
+
+def row_span(master):
+    rows_taken = -(-(master.getHeight() + row_height) // row_height)
+    offset = (rows_taken * row_height - master.getHeight()) // 2
+    return rows_taken * row_height, offset - offset % grid
+
+
 code = macros["u_code"]
-control_top = core.yMin() + code.getMaster().getHeight()
-south_y = snap_y(control_top + um(settings.number("control_channel")) + row_height - 1)
-north_y = snap_y(core.yMax() - bank_height)
+control_span, _ = row_span(code.getMaster())
+bank_span, bank_offset = row_span(macros["u_spec0"].getMaster())
+control_top = core.yMin() + control_span
+south_y = snap_y(control_top + um(settings.number("control_channel")) + row_height - 1) + bank_offset
+north_y = snap_y(core.yMax() - bank_span) + bank_offset
 spine = north_y - (south_y + bank_height)
 if spine <= 0:
     sys.exit(f"place_macros: the core is {core.dy() / dbu:.2f} um high and leaves no spine")
@@ -73,9 +92,9 @@ placements = {}
 for column in columns:
     placements[north[column]] = (column_x[column], north_y, "R0")
     placements[south[column]] = (column_x[column], south_y, "MX")
-placements["u_snap"] = (column_x["u_lane0"], core.yMin(), "MX")
+placements["u_snap"] = (column_x["u_lane0"], core.yMin() + row_span(macros["u_snap"].getMaster())[1], "MX")
 code_x = column_x["spectrum"] + (column_width - code.getMaster().getWidth()) // 2
-placements["u_code"] = (snap_x(code_x), core.yMin(), "MX")
+placements["u_code"] = (snap_x(code_x), core.yMin() + row_span(code.getMaster())[1], "MX")
 
 for name, (x, y, orient) in placements.items():
     inst = macros[name]
@@ -106,7 +125,7 @@ for name in placements:
     if pins_south:
         hard = clip(box.xMin() - halo, box.yMin(), box.xMax() + halo, box.yMax() + halo)
         edge = snap_y(box.yMin())
-        free = clip(box.xMin(), edge - free_rows * row_height, box.xMax(), edge)
+        free = clip(box.xMin(), edge - free_rows * row_height, box.xMax(), box.yMin())
     else:
         hard = clip(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax())
         edge = snap_y(box.yMax() + row_height - 1)
@@ -136,5 +155,15 @@ for macro_row, row_y in ((north, north_y), (south, south_y)):
         x2 = macros[macro_row[right]].getBBox().xMin() - halo
         blockage = odb.dbBlockage_create(block, x1, row_y, x2, row_y + bank_height)
         blockage.setSoft()
+
+# ROWS AROUND THE MACROS
+# The Metal1 rails follow the rows, and pdngen's halo does not cut them. The
+# rows are cut around every macro instead, with the placement halo to each
+# side, before any slice register sits in them. The short pieces left between
+# macro columns are removed, because a TopMetal1 strap may miss them and leave
+# their rails floating.
+design.evalTclString(f"cut_rows -halo_width_x {settings.number('macro_halo')} "
+                     f"-halo_width_y {settings.number('row_cut_halo_y')} "
+                     f"-row_min_width {settings.number('row_min_length')}")
 
 odb.write_db(db, target)

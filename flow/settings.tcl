@@ -52,6 +52,11 @@ set scan_chains_acq 7
 set scan_chains_hclk 1
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze from the synthesized area with scan flops
+# at 54% utilization and 1.6 to 1. The floorplan stage still prints the size
+# derived from the netlist beside it.
+set core_width 2658.24
+set core_height 1663.20
 set core_utilization 0.54
 set core_aspect 1.6
 set core_margin_x 10.08
@@ -65,6 +70,7 @@ set routing_adjustment 0.3
 # MACROS
 set macro_column_gap 60.0
 set macro_halo 10.0
+set row_cut_halo_y 1.0
 set control_channel 150.0
 
 # PINS
@@ -85,6 +91,9 @@ set strap_offset 10.0
 set top_layer TopMetal1
 set top_width 4.0
 set top_pitch 75.6
+# A row shorter than this may miss every TopMetal1 strap, and its rails would
+# float, so such rows are removed.
+set row_min_length [expr {$top_pitch + $top_width}]
 
 # PLACEMENT
 set dont_use_place {
@@ -94,6 +103,11 @@ set dont_use_place {
     sg13g2_dfrbp_2
 }
 set place_density 0.62
+# Extracted, derated wires at sign-off read up to 5% over the Liberty slew
+# limit where placement estimates were just inside it. repair_design works to
+# 80% of the slew and capacitance limits.
+set slew_margin 20
+set cap_margin 20
 set port_buffer sg13g2_buf_4
 set setup_margin 0.0
 set place_pad_global 1
@@ -109,7 +123,11 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 50
 set clock_buffer_distance 100
-set hold_margin 0.08
+set clock_wire_length 300
+# Scan hops between the capture unit's gated branch and a lane's branch lost
+# about 0.2 ns of hold from the global route to the extracted layout, so hold
+# is repaired to 0.2 ns. After the tree this meets about 4,000 endpoints.
+set hold_margin 0.2
 
 # ROUTING
 set layer_adjustments {

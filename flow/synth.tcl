@@ -35,6 +35,12 @@ foreach macro [split [string trim [tee -q -s result.string select -list {t:RM_IH
     set wrapper [string map [list $design/ "" .u_macro ""] $macro]
     setattr -set keep 1 {t:$*dff*} "c:\$driver\$$wrapper.*" %i
 }
+# Equal registers, such as the two lanes' code addresses, would be merged under
+# one name, which leaves the other register without a partner in the RTL
+# comparison. Every other register is held apart through synthesis, and the
+# hold is lifted before mapping so that unused and constant flops still go.
+setattr -set keep 1 -set merge_guard 1 {t:$*dff*} {a:keep} %d
+
 # -nordff keeps registers out of ROM read ports. Otherwise the twiddle table's
 # index register is moved behind the table, which leaves the lanes' index mux
 # and the whole table decode in one cycle.
@@ -43,6 +49,12 @@ synth -nordff -top $design -run fine:
 chformal -remove
 delete t:\$print
 opt -purge
+
+# MERGE GUARD LIFTED
+setattr -unset keep {a:merge_guard}
+setattr -unset merge_guard
+opt_dff
+opt_clean -purge
 
 # REGISTER NAMES
 # Each flop takes the name of the register bit it holds, so that later stages find the SRAM pin registers by name.

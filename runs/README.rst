@@ -85,3 +85,48 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - see record
      - 748,627
      - `First pass to GDS <route-first-pass.rst>`_
+   * - place-4
+     - detailed placement
+     - +0.321
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 647,984
+     - `Second pass to GDS <second-pass.rst>`_
+   * - cts-2
+     - clock tree
+     - +0.214
+     - 0.000
+     - +0.180
+     - not run
+     - not run
+     - 787,047
+     - `Second pass to GDS <second-pass.rst>`_
+   * - groute-2
+     - global route
+     - -0.209
+     - -0.209
+     - +0.199
+     - 0
+     - not run
+     - 794,746
+     - `Second pass to GDS <second-pass.rst>`_
+   * - final-2
+     - GDS
+     - -0.034
+     - -0.036
+     - +0.017
+     - 0
+     - 0
+     - 794,872
+     - `Second pass to GDS <second-pass.rst>`_
+   * - signoff-2
+     - sign-off run on final-2
+     - -0.642
+     - -5.546
+     - +0.001
+     - 0
+     - 6 (NW.b1)
+     - 794,872
+     - `Second pass to GDS <second-pass.rst>`_

@@ -156,6 +156,30 @@ def run(path):
             check(covered(soft, box(left).xMax() + halo, box(left).yMin(), box(right).xMin() - halo, box(left).yMax()),
                   f"the channel between {left} and {right} is kept free of cells")
 
+    # RAILS AT THE MACROS
+    # A supply shape on Metal1 that touches a macro joins the macro's own
+    # Metal1 at its edge, which LVS reports as a short. The layer's spacing
+    # is kept as well.
+    metal1 = tech.findLayer("Metal1")
+    spacing = metal1.getSpacing()
+    for name, inst in sorted(macros.items()):
+        b = inst.getBBox()
+        near = 0
+        first = None
+        for net in block.getNets():
+            if not net.isSpecial():
+                continue
+            for swire in net.getSWires():
+                for wire in swire.getWires():
+                    if wire.isVia() or wire.getTechLayer() != metal1:
+                        continue
+                    if (wire.xMin() < b.xMax() + spacing and b.xMin() - spacing < wire.xMax()
+                            and wire.yMin() < b.yMax() + spacing and b.yMin() - spacing < wire.yMax()):
+                        near += 1
+                        first = first or (um(wire.xMin()), um(wire.yMin()))
+        check(near == 0, f"{name}: no Metal1 supply shape within {um(spacing):.2f} um of its outline"
+              + (f", but {near}, the first at ({first[0]:.2f}, {first[1]:.2f})" if near else ""))
+
     # PINS
     sides = {}
     for bterm in block.getBTerms():
