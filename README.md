@@ -9,7 +9,7 @@ by the conjugate code spectrum and inverse-transforms the product. Two lanes
 work in lockstep on pairs of hypotheses. Eight SRAMs hold the snapshot, the code
 spectrum, the input spectrum and each lane's work buffer.
 
-![Routed layout, run final-1](runs/acq-route.png)
+![Routed layout, run final-2](runs/acq-route.png)
 
 The specification is in `doc/plan.rst` (arithmetic, schedule, memories,
 floorplan) and `doc/interface.rst` (ports, registers, formats, resets). The
@@ -19,28 +19,30 @@ review table is `doc/design_review.rst` and the verification plan
 ## Targets and results
 
 The RTL is frozen from commit d84e63e on, with the outline below. Figures come
-from the runs named beside them, each recorded in `runs/`. Run signoff-1 is the
-first whole sign-off run, made on final-1 before the last RTL change.
+from the runs named beside them, each recorded in `runs/`. Run signoff-2 is the
+whole sign-off run on final-2, the layout of the frozen RTL
+(`runs/second-pass.rst`). Its verdict is SIGNOFF FAIL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, bit for bit against the model | every run passes | 11 of 11 runs pass on the RTL, and on the synthesized and final netlists from four starts each | signoff-1 (bench, gatesim) |
-| Search of 32 PRNs, ±6 kHz in 500 Hz steps | 106,000 + 32 prn_cycles ≤ 8,480,000 | 106,000 + 32 × 189,656 = 6,174,992 (58.3 ms) | bench `test=workload` |
+| Bench, bit for bit against the model | every run passes | 11 of 11 runs pass on the RTL, and on the synthesized and final netlists from four starts each | signoff-2 (bench, gatesim) |
+| Search of 32 PRNs, ±6 kHz in 500 Hz steps | 106,000 + 32 prn_cycles ≤ 8,480,000 | 6,175,056 cycles (58.3 ms), prn_cycles 189,658 | signoff-2 (goals) |
 | Hypothesis pair | about 15,000 cycles | 13,399 cycles | bench `test=workload` |
-| Capture | | 105,977 cycles | bench `test=workload` |
 | Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | signoff coverage, CI |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | signoff mutants, CI |
-| clk_acq placed, slow_1p08V_125C, OCV 5%, 0.28 ns | WNS ≥ -0.47 ns | +0.091 ns, ideal clocks | place-2 |
-| clk_acq signed off, setup | slack ≥ 0 at every corner | -1.096 ns in the capture unit (21 endpoints), fixed in the RTL since | signoff-1 |
-| Hold, slow and fast | slack ≥ 0 | -0.122 ns and -0.050 ns on scan hops into lane 1 | signoff-1 |
-| Outline | 1.6:1 at 54% starting utilization | core 2,658.24 x 1,663.20 um, die 2,678.40 x 1,685.88 um | place-2, frozen |
+| clk_acq at 9.43 ns, slow_1p08V_125C, OCV 5%, 0.28 ns | setup slack ≥ 0 | -0.642 ns in the twiddle table decode, 13 endpoints | signoff-2 |
+| Hold, every corner | slack ≥ 0 | +0.001 ns | signoff-2 |
+| Placed timing | WNS ≥ -0.47 ns | +0.321 ns, ideal clocks | place-4 |
+| Slew, capacitance, fanout | Liberty limits | one pin at 306.9 fF against 300 | signoff-2 |
+| Outline | 1.6:1 at 54% starting utilization | core 2,658.24 x 1,663.20 um, die 2,678.40 x 1,685.88 um, 58.3% after routing | signoff-2 (placement, goals) |
 | Butterfly loop | at most 8 cycles | 7 cycles | lane assertion in every bench run |
-| Slice registers in their columns | data net at most 150 um | data registers within 8.84 um of their pins, longest data net 57 um (pin-to-pin estimate) | place-2, `scripts/check_slices.py` |
-| Layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1, grid on Metal1, Metal5 and TopMetal1 | final-1, signoff-1 (routing) |
-| Routing | no violation | 0 router violations, 0 antenna violations, no open or short | final-1, signoff-1 |
-| LVS | clean | Metal1 rails under every SRAM | signoff-1 |
-| DRC | clean | not finished | signoff-1 |
-| Static IR drop | 3% per rail | not measured, power stopped on a net-name fault | signoff-1 |
+| Slice registers | data net at most 150 um, registers fixed in their columns | 57 um longest, all fixed at placement; some unfixed by repair after global route | `scripts/check_slices.py` on place-4 and final-2 |
+| Layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1, supply pins on TopMetal1 | signoff-2 (routing) |
+| Routing, antennas | no violation | none | signoff-2 |
+| Static IR drop | 3% per rail | 0.07% | signoff-2 (ir), at 69.6 mW |
+| LVS | clean | clean | signoff-2 |
+| DRC, main deck | clean | 6 NW.b1 markers under the north macros' pin edges | signoff-2 |
+| Equivalence | proved | final netlist equals the synthesized one; rtl check leaves 172 register names unmatched | signoff-2 |
 | Scan | 8 chains, shift at 25 MHz | 7 chains of 656 to 657 flops on clk_acq and 23 on hclk shift intact | `scripts/scan_shift.py` on place-3 |
 
 There is one level, so its flat timing is the level's own.
@@ -51,12 +53,11 @@ Closed: the specification, the reference model, the RTL at full size (two
 lanes, eight SRAMs), the bench, coverage and mutants, the flow to GDS on the
 designed floorplan, and the project's own checks.
 
-Open: every failure of signoff-1, listed with its figure in `signoff/pending`.
-The design is not signed off. The net-name faults behind the structure, equiv,
-parasitics, power and ir failures are fixed in the final stage, and the capture
-path in the RTL, but neither fix has been through a whole sign-off run. The
-rails under the SRAMs, hold on the scan hops and the register names that the
-rtl check needs are the next work.
+Open: the design is not signed off. `signoff/pending` lists each miss of
+signoff-2 with its figure: setup in the twiddle table decode, one capacitance
+pin, 172 register names in the rtl check, six NW.b1 markers, the record file,
+and two of the project's own checks (SRAM clock pin skew and slice registers
+unfixed by repair after global routing).
 
 ## Building and testing
 
