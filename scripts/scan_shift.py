@@ -292,6 +292,19 @@ def synchronizer_paths():
     return found
 
 
+def through_buffers(netlist, net):
+    """The net that drives net, looking back through buffers and hold delay cells."""
+    net = netlist.source(net)
+    for _ in range(64):
+        if net not in netlist.driver:
+            return net
+        cell, _ = netlist.driver[net]
+        if not BUFFER.match(netlist.cells[cell]):
+            return net
+        net = netlist.source(netlist.net(cell, "A"))
+    raise CheckError(f"netlist: {clean(net)} is reached through more than 64 buffers")
+
+
 def synchronizer_flops(netlist, flops):
     """Each synchronizer's flops in the netlist, with the first stage marked."""
     result = []
@@ -300,8 +313,9 @@ def synchronizer_flops(netlist, flops):
         if len(members) < 2:
             raise CheckError(f"synchronizer {path}: {len(members)} flops in the netlist")
         outputs = {netlist.source(netlist.net(flop, "Q")) for flop in members}
-        # The first stage is the one flop whose D does not come from another stage.
-        first = [flop for flop in members if netlist.source(netlist.net(flop, "D")) not in outputs]
+        # The first stage is the one flop whose D does not come from another
+        # stage. Hold repair can put delay cells between the stages.
+        first = [flop for flop in members if through_buffers(netlist, netlist.net(flop, "D")) not in outputs]
         if len(first) != 1:
             raise CheckError(f"synchronizer {path}: cannot tell its first stage")
         for flop in members:
