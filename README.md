@@ -43,7 +43,8 @@ whole sign-off run on final-2, the layout of the frozen RTL
 | LVS | clean | clean | signoff-2 |
 | DRC, main deck | clean | 6 NW.b1 markers under the north macros' pin edges | signoff-2 |
 | Equivalence | proved | final netlist equals the synthesized one; rtl check leaves 172 register names unmatched | signoff-2 |
-| Scan | 8 chains, shift at 25 MHz | 7 chains of 656 to 657 flops on clk_acq and 23 on hclk shift intact | `scripts/scan_shift.py` on place-3 |
+| Scan | 8 chains, shift at 25 MHz | 7 chains of 672 to 673 flops on clk_acq and 23 on hclk shift intact, every synchronizer flop at 0 and 1 | `scripts/scan_shift.py` on final-2 |
+| Four-state reset | no unknown output after reset | none on the RTL and on the synthesized netlist of final-2 | `scripts/four_state.sh` |
 
 There is one level, so its flat timing is the level's own.
 
