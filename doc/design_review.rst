@@ -51,7 +51,7 @@ the plan and the requirements. The status column says what has run so far.
      - ``acq_reset_sync`` passes the reset pin through while ``test_mode`` is
        1.
      - scan shift simulation through every chain (after scan insertion)
-     - scan_shift.py passes on the placed and clock-tree databases
+     - scan_shift.py passes on final-2
    * - R5
      - Block floating point wraps at 46,340, rounds twice, and code values
        round to 128.
