@@ -65,3 +65,9 @@ max = 8480000
 
 [[goal]]
 figure = "bench_pair_cycles"
+
+# The outline frozen at RTL freeze: die 2,678.40 x 1,685.88 um around a core
+# of 2,658.24 x 1,663.20 um, 1.6 to 1 at 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 4515461

@@ -94,12 +94,6 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# GOALS
-# The outline fixed at RTL freeze.
-[[goal]]
-figure = "die_area_um2"
-max = 4515461
-
 # DECKS
 # The extra rules run on one core and take hours on this die. The main deck
 # runs in full, as at a release of a block of over 10,000 cells.
