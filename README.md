@@ -62,11 +62,12 @@ unfixed by repair after global routing).
 
 ## Building and testing
 
-The project needs the tools installed on the `chip` machine image: Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP
-SG13G2 kit under `$PDK_ROOT`, and `signoff`, the installed sign-off command.
-`signoff` is the project's sign-off. Only its SIGNOFF PASS signs the design
-off.
+The project needs these tools on the path: GNU Make, Python 3 with pytest,
+Yosys with `read_slang`, OpenROAD (with its Python and OpenSTA), Verilator,
+Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), the IHP SG13G2
+kit under `$PDK_ROOT` with the OpenROAD platform files under `$FLOW_HOME`, and
+`signoff`, the installed sign-off command. `signoff` is the project's sign-off.
+Only its SIGNOFF PASS signs the design off.
 
 The test command, which `.ci/run` calls, is `make ci`. It runs:
 
