@@ -66,24 +66,35 @@ for left, right in zip(columns, columns[1:]):
 # ROWS OF MACROS
 # A macro edge on a row boundary lies under the Metal1 rail of the next row,
 # which shorts the rail to the macro's own Metal1 at its edge. Each macro
-# therefore takes whole rows with at least one row height to spare, and stands
-# in the middle of them, so that both edges are at least half a row from a
-# boundary.
+# therefore takes whole rows with at least one row height to spare.
+#
+# The SRAM layouts carry NWell 0.225 um past their pin edge, and a cell's NWell
+# reaches 0.39 um past its VDD edge. NW.b1 asks 1.8 um of PWell between the
+# two, so the pin edge keeps 2.415 um to the next row, whichever way that row
+# faces, and the far edge takes the rest of the spare height. The pin edge
+# must stay within the part row that cut_rows removes, because the slice rows
+# are counted from it.
 grid = db.getTech().getManufacturingGrid()
+pin_edge_gap = um(1.8 + 0.225 + 0.39)
 
 
 def row_span(master):
     rows_taken = -(-(master.getHeight() + row_height) // row_height)
-    offset = (rows_taken * row_height - master.getHeight()) // 2
-    return rows_taken * row_height, offset - offset % grid
+    spare = rows_taken * row_height - master.getHeight()
+    gap = max(spare // 2, pin_edge_gap)
+    gap = -(-gap // grid) * grid
+    if gap >= row_height or spare - gap < 0:
+        sys.exit(f"place_macros: {master.getName()} leaves {spare / dbu:.3f} um in its rows, "
+                 f"too little for {gap / dbu:.3f} um at its pin edge")
+    return rows_taken * row_height, gap, spare - gap
 
 
 code = macros["u_code"]
-control_span, _ = row_span(code.getMaster())
-bank_span, bank_offset = row_span(macros["u_spec0"].getMaster())
+control_span, _, _ = row_span(code.getMaster())
+bank_span, bank_gap, bank_far = row_span(macros["u_spec0"].getMaster())
 control_top = core.yMin() + control_span
-south_y = snap_y(control_top + um(settings.number("control_channel")) + row_height - 1) + bank_offset
-north_y = snap_y(core.yMax() - bank_span) + bank_offset
+south_y = snap_y(control_top + um(settings.number("control_channel")) + row_height - 1) + bank_far
+north_y = snap_y(core.yMax() - bank_span) + bank_gap
 spine = north_y - (south_y + bank_height)
 if spine <= 0:
     sys.exit(f"place_macros: the core is {core.dy() / dbu:.2f} um high and leaves no spine")
@@ -92,9 +103,9 @@ placements = {}
 for column in columns:
     placements[north[column]] = (column_x[column], north_y, "R0")
     placements[south[column]] = (column_x[column], south_y, "MX")
-placements["u_snap"] = (column_x["u_lane0"], core.yMin() + row_span(macros["u_snap"].getMaster())[1], "MX")
+placements["u_snap"] = (column_x["u_lane0"], core.yMin() + row_span(macros["u_snap"].getMaster())[2], "MX")
 code_x = column_x["spectrum"] + (column_width - code.getMaster().getWidth()) // 2
-placements["u_code"] = (snap_x(code_x), core.yMin() + row_span(code.getMaster())[1], "MX")
+placements["u_code"] = (snap_x(code_x), core.yMin() + row_span(code.getMaster())[2], "MX")
 
 for name, (x, y, orient) in placements.items():
     inst = macros[name]

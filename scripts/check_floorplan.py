@@ -1,3 +1,4 @@
+import math
 import os
 import re
 import sys
@@ -14,6 +15,11 @@ UTILIZATION_ABOVE = 0.06    # and rise this far over it, for repair, port and ti
 ASPECT_TOLERANCE = 0.05     # core width over height
 COLUMN_TOLERANCE = 8.84     # um, half the 17.68 um bit pitch
 DATA_NET_LIMIT = 150.0      # um, SRAM data pin to its register
+WELL_SPACE = 1.8            # um, NW.b1
+MACRO_WELL = 0.225          # um, SRAM NWell past the outline
+CELL_WELL_VDD = 0.39        # um, cell NWell past its VDD edge
+CELL_WELL_SIDE = 0.3        # um, cell NWell past its left and right edges
+CELL_WELL_VSS = 1.595       # um, from the VSS edge to the nearest cell NWell
 SIDES = [
     ("west", r"smp_.*"),
     ("east", r"cm_.*"),
@@ -179,6 +185,46 @@ def run(path):
                         first = first or (um(wire.xMin()), um(wire.yMin()))
         check(near == 0, f"{name}: no Metal1 supply shape within {um(spacing):.2f} um of its outline"
               + (f", but {near}, the first at ({first[0]:.2f}, {first[1]:.2f})" if near else ""))
+
+    # WELLS AT THE MACROS
+    # Every row is taken as full of cells, because fill closes it after
+    # routing. The well extents are the largest in the kit's SRAM and cell
+    # layouts.
+    def well_distance(a, b):
+        dx = max(0, a[0] - b[2], b[0] - a[2])
+        dy = max(0, a[1] - b[3], b[1] - a[3])
+        return math.hypot(dx, dy)
+
+    row_wells = []
+    for row in block.getRows():
+        r = row.getBBox()
+        side = round(CELL_WELL_SIDE * dbu)
+        if row.getOrient() == "R0":
+            low, high = r.yMin() + round(CELL_WELL_VSS * dbu), r.yMax() + round(CELL_WELL_VDD * dbu)
+        elif row.getOrient() == "MX":
+            low, high = r.yMin() - round(CELL_WELL_VDD * dbu), r.yMax() - round(CELL_WELL_VSS * dbu)
+        else:
+            raise ValueError(f"row {row.getName()} has orientation {row.getOrient()}")
+        row_wells.append((row.getName(), (r.xMin() - side, low, r.xMax() + side, high)))
+    for name, inst in sorted(macros.items()):
+        b = inst.getBBox()
+        grow = round(MACRO_WELL * dbu)
+        well = (b.xMin() - grow, b.yMin() - grow, b.xMax() + grow, b.yMax() + grow)
+        nearest = {"south": None, "north": None, "side": None}
+        for row_name, row_well in row_wells:
+            if row_well[3] <= b.yMin():
+                edge = "south"
+            elif row_well[1] >= b.yMax():
+                edge = "north"
+            else:
+                edge = "side"
+            distance = well_distance(well, row_well)
+            if nearest[edge] is None or distance < nearest[edge][0]:
+                nearest[edge] = (distance, row_name)
+        words = [f"{um(nearest[edge][0]):.3f} um {edge} ({nearest[edge][1]})" if nearest[edge] else f"no row {edge}"
+                 for edge in ("south", "north", "side")]
+        check(all(found is None or found[0] >= WELL_SPACE * dbu for found in nearest.values()),
+              f"{name}: row NWell to macro NWell {', '.join(words)}, at least {WELL_SPACE}")
 
     # PINS
     sides = {}
