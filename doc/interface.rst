@@ -356,3 +356,63 @@ Where requests meet
   edge as a write to ``CONFIG`` takes the value from before the write.
 * A request offered while a search is running waits, with ``cm_req_ready``
   low.
+
+Supply
+------
+
+The block has one supply, ``VDD`` at 1.2 V (1.08 V at the slow corner), and
+its ground ``VSS``. The SRAMs' periphery and array supplies are joined to
+``VDD`` inside the block. The supply pins are TopMetal1 straps that run
+north-south over the whole core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centre of the westmost strap
+     - Pitch
+     - Width
+     - Extent, from the south die edge
+   * - ``VDD``
+     - 35
+     - 85.68 um
+     - 75.6 um
+     - 4.0 um
+     - 11.12 to 1,674.76 um
+   * - ``VSS``
+     - 35
+     - 47.88 um
+     - 75.6 um
+     - 4.0 um
+     - 10.71 to 1,675.17 um
+
+TopMetal2 carries nothing of the block. The block assumes that the chip runs
+its TopMetal2 grid east-west across the block, ``VDD`` and ``VSS`` straps
+alternating, at most 75.6 um apart for each net and at least 2.2 um wide,
+with a TopVia2 array at every crossing with a block strap of the same net.
+This is the usual grid of the kit's platform, and it is an assumption that
+the chip must meet. It is not checked inside the block.
+
+The block's static drop is measured from those crossings. Sign-off takes the
+770 crossings of each net as its feed points, with the chip's ``VDD`` straps
+at 13.6 + 75.6 k um from the south die edge and its ``VSS`` straps 37.8 um
+above them. The chip places the block, so this phase is only one of many, and
+the drop hardly depends on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Static drop at 69.6 mW (typical corner, workload run)
+     - Limit
+   * - ``VDD``
+     - 0.062% (0.743 mV)
+     - 3%
+   * - ``VSS``
+     - 0.068% (0.819 mV)
+     - 3%
+
+These figures come from run ir-feed on final-2. The drop of the chip's own
+grid, from its pads to the crossings, adds to them and must fit in the chip's
+share of its budget.

@@ -1,4 +1,4 @@
-include = "signoff/acq.limits.toml"
+include = ["signoff/acq.limits.toml", "signoff/acq.feed.toml"]
 design = "design.json"
 # A flat block of 48,000 cells and eight SRAMs outlasts the default time-outs
 # of gate simulation and the decks.
@@ -81,6 +81,9 @@ names = ["cm_req_data[6]", "cm_req_data[7]", "cm_req_data[14]", "cm_req_data[15]
 reason = "reserved request bits are ignored, NONSEQ and SEQ are served alike, no transfer is wider than a word, and these write-data bits fall on no register field"
 
 # POWER
+# The grid is fed only where the chip's TopMetal2 straps cross the block's
+# TopMetal1 pins. Those crossings are power.sources in signoff/acq.feed.toml,
+# which scripts/feed_points.py writes from a database with the grid.
 [power]
 workload = "test=workload"
 
