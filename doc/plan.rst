@@ -377,10 +377,120 @@ keep their own registers. A row of free sites is left along each pin edge for
 hold delay cells and tie cells. No net from an SRAM data pin to its register
 may be longer than 150 um.
 
-The power grid has Metal1 rails, Metal5 straps that also cross the SRAMs'
-Metal4 supply pins, and TopMetal1 straps that carry the block's VDD and VSS
-pins. TopMetal2 belongs to the chip. Signals route on Metal1 to TopMetal1, and
-above a macro only on Metal5 and TopMetal1. The clocks enter at the south edge.
+Signals route on Metal1 to TopMetal1, and above a macro only on Metal5 and
+TopMetal1. The clocks enter at the south edge.
+
+Macro rows and wells
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro takes whole rows with at least one row height to spare, so that no
+macro edge lies under the Metal1 rail of a row boundary. The rows are cut
+around every macro, 10 um to each side and 1 um above and below, and row
+pieces shorter than 79.6 um are removed. The spare height is shared out for
+the wells:
+
+* The kit's SRAM layouts carry NWell 0.225 um past their pin edge. A standard
+  cell's NWell reaches 0.39 um past its VDD edge and 0.3 um past its sides, and
+  begins at least 1.595 um from its VSS edge.
+* Rule NW.b1 asks 1.8 um of PWell between NWells of different nets, and the
+  SRAM's NWell counts as another net in the sign-off deck, which sees the macro
+  without its well ties.
+* The pin edge therefore keeps 1.8 + 0.225 + 0.39 = 2.415 um to the first
+  row, whichever way that row faces. It stays inside the part row that is cut,
+  so the free row and the slice rows along it are unchanged.
+* The far edge takes the rest of the spare height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Height, rows taken
+     - Pin edge to row
+     - Far edge to row
+   * - 2P 1024x32
+     - 385.37 um, 103 rows (3.97 um spare)
+     - 2.415 um
+     - 1.555 um, at the core edge (north row) or a row turning its VSS side to the macro (south row)
+   * - 1P 512x64
+     - 191.34 um, 52 rows (5.22 um spare)
+     - 2.61 um
+     - 2.61 um, at the core edge
+   * - 1P 256x32
+     - 118.78 um, 33 rows (5.96 um spare)
+     - 2.98 um
+     - 2.98 um, at the core edge
+
+The floorplan check measures, at every macro edge, the distance from the NWell
+of the nearest row (taken as full of cells, since fill closes every row) to
+the macro's NWell, with the extents above. In final-2 the 2P banks stood in
+the middle of their rows, 1.985 um from the row at the pin edge, and sign-off
+(signoff-2) found one NW.b1 marker along each of the six pin edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, row NWell to macro NWell
+     - final-2
+     - place-5
+   * - pin edges of the six 2P banks
+     - 1.370 um
+     - 1.800 um
+   * - far edges of the south 2P banks
+     - 3.355 um
+     - 2.925 um
+   * - far edges of the north 2P banks, u_snap and u_code
+     - no row
+     - no row
+   * - pin edge of ``u_code``
+     - 3.980 um
+     - 3.980 um
+   * - pin edge of ``u_snap``
+     - 2.365 um
+     - 2.365 um
+
+The kit's NWell rules were run on 24 um strips along both edges of all eight
+macros, clipped from a layout of each database with fill in every row and the
+SRAMs reduced to their NWell, as the sign-off deck sees them. The strips of
+final-2 give the six markers of signoff-2 at the same places, and those of
+place-5 give none outside the macros. The full deck has not been run on a
+routed layout of the new floorplan.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch per net
+   * - Metal1
+     - rails along every row
+     - 0.44 um
+     - 7.56 um
+   * - Metal5
+     - straps across each SRAM, over its Metal4 supply pins
+     - 2.2 um
+     - 30 um
+   * - TopMetal1
+     - north-south straps over the whole core, the block's VDD and VSS pins
+     - 4.0 um
+     - 75.6 um
+   * - TopMetal2
+     - the chip's east-west straps
+     - see the interface note
+     -
+
+The Metal1 rails meet the TopMetal1 straps through via stacks, and the Metal5
+straps meet both the SRAMs' VDD!, VDDARRAY! and VSS! pins and the TopMetal1
+straps. Sign-off feeds the grid only where the chip's TopMetal2 straps cross
+the block's TopMetal1 pins (interface note, section Supply). With that feed
+(run ir-feed, sign-off's power and ir checks on final-2) the static drop at
+69.6 mW is 0.062% on VDD and 0.068% on VSS,
+against the specification's 3%. Fed along the whole length of every strap it
+was 0.061% and 0.068% (signoff-2), so almost all of the drop lies in the
+Metal1 rails and the via stacks, and the feed adds less than 0.01 mV.
 
 Port budgets
 ------------
