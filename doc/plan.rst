@@ -392,9 +392,9 @@ the wells:
 * The kit's SRAM layouts carry NWell 0.225 um past their pin edge. A standard
   cell's NWell reaches 0.39 um past its VDD edge and 0.3 um past its sides, and
   begins at least 1.595 um from its VSS edge.
-* Rule NW.b1 asks 1.8 um of PWell between NWells of different nets, and the
-  SRAM's NWell counts as another net in the sign-off deck, which sees the macro
-  without its well ties.
+* Rule NW.b1 asks 1.8 um of PWell between NWells of different nets. The
+  layout that sign-off checks keeps the SRAM's NWell but none of its well
+  ties, so that NWell counts as another net than the rows'.
 * The pin edge therefore keeps 1.8 + 0.225 + 0.39 = 2.415 um to the first
   row, whichever way that row faces. It stays inside the part row that is cut,
   so the free row and the slice rows along it are unchanged.
@@ -487,10 +487,10 @@ straps meet both the SRAMs' VDD!, VDDARRAY! and VSS! pins and the TopMetal1
 straps. Sign-off feeds the grid only where the chip's TopMetal2 straps cross
 the block's TopMetal1 pins (interface note, section Supply). With that feed
 (run ir-feed, sign-off's power and ir checks on final-2) the static drop at
-69.6 mW is 0.062% on VDD and 0.068% on VSS,
-against the specification's 3%. Fed along the whole length of every strap it
-was 0.061% and 0.068% (signoff-2), so almost all of the drop lies in the
-Metal1 rails and the via stacks, and the feed adds less than 0.01 mV.
+69.6 mW is 0.062% on VDD and 0.068% on VSS, against the specification's 3%.
+Fed along the whole length of every strap it was 0.061% and 0.068%
+(signoff-2). Almost all of the drop therefore lies in the Metal1 rails and the
+via stacks, and the feed adds less than 0.01 mV.
 
 Port budgets
 ------------
