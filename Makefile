@@ -38,7 +38,7 @@ define timed
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts route final signoff picture check-floorplan early ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route final views check-views signoff picture check-floorplan early ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -157,9 +157,61 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 
 final: $(BUILD)/final/$(DESIGN).gds
 
+# HAND-OFF VIEWS
+# The views are written under $(BUILD)/views from the final database, tested
+# there as a chip would use them, and only then copied into views/, where they
+# are committed. A whole sign-off run compares the two ([[rebuilt]]).
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_MODES := func shift
+VIEW_BUILD := $(BUILD)/views
+VIEW_FILES := $(DESIGN).lef $(DESIGN).gds.gz $(DESIGN).v.gz $(DESIGN)_power.v.gz \
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef.gz) \
+	$(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).sdc)
+TIMING_VIEW_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/timing_view.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --db $(BUILD)/final/$(DESIGN).odb --work $(BUILD)/checks/views
+
+# flow/final.tcl writes the SPEF of each corner beside the database.
+$(BUILD)/final/$(DESIGN).%.spef: $(BUILD)/final/$(DESIGN).odb ;
+
+$(VIEW_BUILD)/$(DESIGN).lef $(VIEW_BUILD)/$(DESIGN).v $(VIEW_BUILD)/$(DESIGN)_power.v &: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(SETTINGS)
+	$(call timed,abstract,STAGE_DIR=$(@D) INPUT_DB=$< $(OPENROAD) flow/views.tcl)
+
+# The Liberty views are written in mode func, one corner a session.
+$(VIEW_BUILD)/$(DESIGN).%.lib: $(BUILD)/final/$(DESIGN).%.spef $(TIMING_VIEW_INPUTS)
+	$(call timed,liberty-$*,CORNER=$* MODE=func VIEW=liberty ACQ_NO_DRIVER=1 SPEF=$< \
+	    STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) flow/timing_view.tcl)
+
+$(VIEW_BUILD)/$(DESIGN).%.sdc: $(BUILD)/final/$(DESIGN).slow_1p08V_125C.spef $(TIMING_VIEW_INPUTS)
+	$(call timed,sdc-$*,CORNER=slow_1p08V_125C MODE=$* VIEW=sdc SPEF=$< \
+	    STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) flow/timing_view.tcl)
+
+$(VIEW_BUILD)/%.v.gz: $(VIEW_BUILD)/%.v
+	gzip -n -c $< > $@
+
+$(VIEW_BUILD)/$(DESIGN).%.spef.gz: $(BUILD)/final/$(DESIGN).%.spef
+	@mkdir -p $(@D)
+	gzip -n -c $< > $@
+
+# A compressed GDS over 50 MB is not committed. Should it grow that far, the
+# release record must give its size and SHA-256, and views must remake it from
+# the committed sources instead.
+$(VIEW_BUILD)/$(DESIGN).gds.gz: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	gzip -n -c $< > $@
+	@size=$$(stat -c %s $@); if (( size > 50000000 )); then \
+	    echo "$@ is $$size bytes, over the 50 MB that views/ takes"; rm $@; exit 1; fi
+
+views: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+	$(CHECK_VIEWS) $(VIEW_BUILD)
+	@mkdir -p views
+	cp $^ views/
+
+check-views: $(BUILD)/final/$(DESIGN).odb
+	$(CHECK_VIEWS) views
+
 # SIGN-OFF
 # Every check runs, and the target fails if any of them failed.
-signoff: $(BUILD)/final/$(DESIGN).gds
+signoff: $(BUILD)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/final/$(DESIGN).odb || status=1; \

@@ -28,7 +28,12 @@ set_case_analysis $test_value [get_ports scan_en]
 set_case_analysis $test_value [get_ports test_mode]
 
 # DRIVE AND LOAD
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The Liberty views are written with no driving cell (ACQ_NO_DRIVER=1).
+# Otherwise the buffer's delay is folded into every input arc, and the chip's
+# own driver adds it a second time.
+if {![info exists ::env(ACQ_NO_DRIVER)] || !$::env(ACQ_NO_DRIVER)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
