@@ -182,9 +182,10 @@ def check_abstract(lef_path, gds_path):
 
     # OBSTRUCTIONS
     whole = (0, 0, width, height)
-    check(sorted(obstructed) == sorted(OBSTRUCTED) and all(rects == [whole] for rects in obstructed.values()),
+    short = [f"{layer} to {rects}" for layer, rects in obstructed.items() if rects != [whole]]
+    check(sorted(obstructed) == sorted(OBSTRUCTED) and not short,
           f"obstructions cover the outline on {', '.join(OBSTRUCTED)} and nothing else "
-          f"(the LEF has {', '.join(f'{layer} {len(rects)}' for layer, rects in obstructed.items()) or 'none'})")
+          f"(the LEF obstructs {', '.join(obstructed) or 'nothing'}{'; ' + ', '.join(short[:2]) if short else ''})")
     top_metal2 = layout.find_layer(GDS_LAYERS["TopMetal2"], 0)
     drawn = 0 if top_metal2 is None else sum(1 for _ in top.begin_shapes_rec(top_metal2).each())
     check(drawn == 0, f"the GDS has {drawn} shapes on TopMetal2")
