@@ -1,0 +1,402 @@
+Fagersta-ACQ hand-off
+=====================
+
+Fagersta-ACQ is one flat IHP SG13G2 macro with eight SRAMs, clocked at
+106 MHz on ``clk_acq`` and 50 MHz on ``hclk``. The chip places it as a hard
+block and builds on the views in ``views/``: the LEF abstract, a Liberty model
+at the slow and the fast corner, the final netlist with and without supply
+pins, the SPEF of each corner, the SDC of each mode and the GDS.
+``views/README.rst`` says how each is made. This note is for the engineer who
+places the macro on the chip.
+
+Figures marked *final-2* come from the views of run views-1 and the sign-off
+run signoff-2, both on final-2, the last complete layout. The closure run
+replaces final-2, and every figure marked *to be filled* must then be taken
+from its views and its sign-off run.
+
+Outline and pins
+----------------
+
+The die is 2,678.40 x 1,685.88 um with its origin at the lower left corner,
+long side east-west. The core is 2,658.24 x 1,663.20 um. Every signal pin is a
+0.30 x 1.00 um rectangle on the die edge. The block draws on Metal1 to
+TopMetal1, and the LEF obstructs each of these layers over the whole outline.
+TopMetal2 is left to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position along the edge (um, centres)
+   * - west
+     - Metal3
+     - ``smp_valid``, ``smp_data[3:0]``
+     - 171.36 to 322.56 from the south corner
+   * - east
+     - Metal3
+     - ``cm_req_valid``, ``cm_req_ready``, ``cm_req_data[31:0]``, ``cm_res_valid``, ``cm_res_ready``, ``cm_res_data[63:0]``
+     - 25.20 to 732.06 from the south corner, in this order, 7.14 apart
+   * - south
+     - Metal4
+     - ``clk_acq``, ``rst_acq_n``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 684.48 to 929.28 from the west corner
+   * - south
+     - Metal4
+     - ``hclk``, ``hresetn``, the AHB-Lite slave (``hsel`` to ``hrdata[31:0]``), ``scan_in[7]``, ``scan_out[7]``
+     - 1,751.04 to 2,648.16 from the west corner
+
+The LEF has exactly these 213 signal pins and the two supply pins, and
+``scripts/check_views.py`` finds each of them, with its label, on its layer
+and edge in the GDS. Placed unrotated (R0), the macro has its sample port
+on the west side, toward the front end, and its channel-manager port on the
+east side.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+   * - ``clk_acq``
+     - 9.43 ns
+     - 40 ns
+   * - ``hclk``
+     - 20 ns, asynchronous to ``clk_acq``
+     - 40 ns
+
+Both clocks enter at the south edge and are buffered inside the block. The
+Liberty models carry the insertion of each clock as ``min_clock_tree_path``
+and ``max_clock_tree_path`` on the clock pin, and every setup, hold and
+clock-to-output arc counts from the clock pin of the macro, with the insertion
+included. The block's port budgets count from the mean arrival of the clock at
+its registers, which sign-off measures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion in the view, earliest to latest register (rise)
+     - Mean arrival at the registers
+   * - ``clk_acq``
+     - slow_1p08V_125C
+     - 3.302 to 4.352 ns
+     - 3.784 ns
+   * - ``clk_acq``
+     - fast_1p32V_m40C
+     - 1.444 to 1.877 ns
+     - 1.619 ns
+   * - ``hclk``
+     - slow_1p08V_125C
+     - 0.344 to 0.356 ns
+     - 0.437 ns
+   * - ``hclk``
+     - fast_1p32V_m40C
+     - 0.155 to 0.160 ns
+     - 0.183 ns
+
+The insertion comes from the views of final-2 and the mean arrival from
+signoff-2 (derated, so slightly later). Both are *to be filled* from the
+closure run.
+
+The chip must balance the registers that talk to the block against this
+insertion. Its ``clk_acq`` tree must reach the macro's clock pin about 3.8 ns
+(slow) or 1.6 ns (fast) before it reaches those registers. The ratio between
+the corners (2.3) will differ from that of the chip's own tree, so the balance
+can be exact at one corner only, and the rest appears as skew at the sample
+and channel-manager ports. The ``hclk`` insertion is small.
+
+Port budgets
+------------
+
+Each budget is an input or output delay against the mean register arrival, as
+in the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Budget
+     - What the chip must meet
+   * - sample
+     - west
+     - ``clk_acq``
+     - input 3.4 ns
+     - data valid at the pin by 3.4 ns after the edge, and held until the edge
+   * - channel manager
+     - east
+     - ``clk_acq``
+     - input and output 6.1 ns
+     - inputs as above with 6.1 ns. Outputs leave registers at the east edge, and the chip has 6.1 ns from the pin to its capturing register, setup included, and must hold with the data changing at the edge itself
+   * - AHB-Lite
+     - south
+     - ``hclk``
+     - input and output 10 ns
+     - as for the channel manager, with 10 ns
+   * - scan
+     - south
+     - both
+     - input and output 18 ns in mode shift
+     - as above, with 18 ns at 40 ns
+
+``hresetn`` belongs to the AHB group. The uncertainty of 0.28 ns (setup) and
+0.05 ns (hold) lies inside the block's part. Every port is driven in the
+block's timing by sg13g2_buf_4 and loaded with 20 fF. The chip's drivers must
+be at least that strong and its loads no larger.
+
+Seen from the chip, at the macro's pins and against the clock at the macro's
+clock pin, the views of final-2 give these worst figures. A negative setup
+time is caused by the clock insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - Worst input setup
+     - Worst input hold
+     - Clock to output at 20 fF
+   * - sample
+     - slow
+     - -2.349 ns
+     - 2.501 ns
+     -
+   * - sample
+     - fast
+     - -1.103 ns
+     - 1.149 ns
+     -
+   * - channel manager
+     - slow
+     - -1.382 ns
+     - 2.556 ns
+     - 4.262 to 5.136 ns
+   * - channel manager
+     - fast
+     - -0.721 ns
+     - 1.173 ns
+     - 1.874 to 2.193 ns
+   * - AHB-Lite
+     - slow
+     - 2.368 ns
+     - -0.315 ns
+     - 1.211 to 2.766 ns
+   * - AHB-Lite
+     - fast
+     - 0.994 ns
+     - -0.107 ns
+     - 0.485 to 1.045 ns
+
+These are *to be filled* from the closure run's views.
+
+Using the timing views
+----------------------
+
+The Liberty models are written one corner a session, in mode func, with no
+driving cell and no output load, so that the chip's own drivers and loads
+apply. Two limits of the models follow from the OpenSTA command that writes
+them:
+
+* The models are nominal, because the command ignores the derates. With the
+  chip's 5% derates, the macro's clock insertion and clock-to-output arcs
+  derate like the block's own cells, and the outputs then agree with the
+  block's flat timing within 1.5 ps. The setup and hold arcs of the inputs do
+  not derate, and their slack from the view was up to 294.4 ps (slow) and
+  126.1 ps (fast) better than the block's flat timing.
+* An arc holds one delay, the longest. ``hrdata`` is driven through the AHB
+  read multiplexer, whose shortest path is much shorter, so its hold slack
+  from the view was up to 884.6 ps (slow) and 295.7 ps (fast) too high.
+
+The chip can use the views to place, build its tree and close timing, but it
+must keep those margins at the block's inputs and at ``hrdata`` hold, or time
+the block flat from ``acq.v.gz`` and the SPEF of each corner. Sign-off of the
+chip must time the block flat. All other port checks agreed with flat timing
+within 1.5 ps at both corners (views-1, ``scripts/check_views.py``).
+
+The SDC of each mode (``acq.func.sdc``, ``acq.shift.sdc``) is the block's own,
+with its port delays referred to the register nearest the mean clock arrival.
+It serves to time the block alone from its netlist and SPEF. The chip writes
+its own constraints at its ports.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+   * - ``rst_acq_n``
+     - ``clk_acq``
+     - asynchronous, active low
+     - through the block's two-flop synchronizer, so it may be asynchronous
+   * - ``hresetn``
+     - ``hclk``
+     - active low
+     - synchronous to ``hclk``, timed as an AHB input
+
+Either reset may be asserted alone, at any time, and the interface note
+(section Resets) says what each does. No order is required between them. The
+engine takes a request only after its first configuration copy, so
+``cm_req_ready`` rises only once ``hclk`` runs with ``hresetn`` high. The
+chip must bound the wire of ``rst_acq_n`` to one ``clk_acq`` period, as the
+block does (``set_max_delay 9.43 -ignore_clock_latency`` with no hold check),
+and the setup arc of ``rst_acq_n`` in the Liberty stands for that bound. With
+``test_mode`` at 1 the pin bypasses the synchronizer, so the test controller
+drives the engine's reset directly.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on TopMetal1, 35 straps each, 4.0 um wide,
+running north-south at a pitch of 75.6 um per net. The block has no pin on
+TopMetal2 and no shape there. The chip grid that the block assumes, the
+crossings through which it is fed and its static drop with that feed are given
+in the interface note, section Supply. On final-2 the drop was 0.062% on
+``VDD`` and 0.068% on ``VSS`` at 69.6 mW (run ir-feed), against 3% per rail,
+and is *to be filled* from the closure run. The chip's own drop from its pads
+to the crossings adds to the block's and must fit in the chip's share of the
+3%.
+
+Scan
+----
+
+Every flop of the block is a scan flop in one of eight chains. Chain *i* runs
+from ``scan_in[i]`` to ``scan_out[i]``. The flops of each chain are stitched by
+location, and their order is the netlist's (each flop's scan input is the
+previous flop's output). ``scripts/scan_shift.py`` traces it. No chain ends on
+the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain (final-2)
+   * - 0, 2, 4
+     - ``clk_acq``
+     - 672
+   * - 1, 3, 5, 6
+     - ``clk_acq``
+     - 673
+   * - 7
+     - ``hclk``
+     - 23
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 9.43 ns and 20 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns (25 MHz) on both
+
+Both pins are static in each mode. ``scan_en`` at 1 selects the scan input of
+every flop and opens every clock gate. Capture (``scan_en`` 0 with
+``test_mode`` 1) is not timed. On final-2 every chain shifted intact in
+simulation (``scripts/scan_shift.py``), and shift met setup by 8.355 ns at slow
+(signoff-2). In mode func the scan ports are constant or unread, and the
+block's SDC gives them half a period.
+
+SRAM pins
+---------
+
+No SRAM pin reaches a port of the block. Every BIST input of the eight SRAMs
+is tied low by an sg13g2_tielo cell, and ``A_DLY`` and ``B_DLY`` are tied high
+by sg13g2_tiehi cells, as the SRAM datasheet asks. The SRAMs are not in the
+scan chains, but each address, enable and write-data input comes from a scan
+flop and each data output goes straight into one.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Parasitics
+   * - slow_1p08V_125C
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - maximum RC, capacitance x1.12
+   * - fast_1p32V_m40C
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C, the kit's nearest view
+     - minimum RC, capacitance x0.88
+
+Sign-off checks setup and hold at both corners, with 5% derates on cells and
+nets.
+
+Known limits and open items
+---------------------------
+
+The block is not signed off. Each item below is listed with the run that
+shows it, and the sign-off misses stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - setup in the twiddle table decode, inside the block
+     - -0.642 ns, 13 endpoints, at slow
+     - signoff-2
+   * - one inverter over its capacitance limit
+     - 306.9 fF against 300
+     - signoff-2
+   * - NW.b1 under the pin edge of each north SRAM, which the chip's DRC will show too
+     - 6 markers
+     - signoff-2
+   * - register names unmatched in the check against the RTL
+     - 172 of 4,638
+     - signoff-2
+   * - SRAM clock pins against their pin registers
+     - 8 of 16 macro and corner pairs over 150 ps
+     - final-2 (``scripts/clock_report.py``)
+   * - slice registers no longer fixed after repair at global routing
+     - some ``u_code`` and ``u_lane0`` pin registers
+     - final-2 (``scripts/check_slices.py``)
+   * - hold at ``scan_in[1]`` in mode func, a port path
+     - +0.001 ns at fast
+     - signoff-2
+   * - input setup and hold arcs of the Liberty views carry no derate
+     - up to 294.4 ps (slow) and 126.1 ps (fast) optimistic
+     - views-1
+   * - ``hrdata`` hold from the Liberty views
+     - up to 884.6 ps (slow) and 295.7 ps (fast) optimistic
+     - views-1
+   * - the LEF has no antenna figures, so the chip must protect the nets it joins to the block's pins itself
+     - none given
+     - views-1
+   * - the Liberty's ``area`` is not the outline's
+     - 4,256,789 um2
+     - views-1
+   * - the sign-off run's record file has not been written
+     - none
+     - signoff-2
+
+To be filled from the closure run: the insertion and mean arrival of each
+clock, the port figures of both views, the deviation of the views from flat
+timing and their sizes (``make views`` and ``make check-views``), the scan
+chain lengths, the static drop with the chip's feed, and every item of the
+list above that the run closes or changes.

@@ -82,4 +82,8 @@ hours and runs outside CI.
 
 Other targets: `make cases` writes the bench's cases from the model, `make
 synth`, `make floorplan` and `make place` run the flow stages, each saving a
-database under `build/`. `build/` may be a link to a cache folder.
+database under `build/`. `build/` may be a link to a cache folder. `make
+views` writes the hand-off views from the final database, tests them with
+`scripts/check_views.py` and copies them into `views/`, where they are
+committed. `make check-views` tests the committed ones. The chip's use of them
+is in `doc/handoff.rst`.
