@@ -13,6 +13,8 @@ SESSION_MINUTES = 20
 GDS_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 PIN, LABEL, OUTLINE = 2, 25, (189, 4)
 SIGNAL_LAYERS = {"Metal3", "Metal4"}
+EDGE_LAYERS = {"west": "Metal3", "east": "Metal3", "south": "Metal4", "north": "Metal4"}
+PLANNED_EDGES = [("west", re.compile(r"smp_.*")), ("east", re.compile(r"cm_.*")), ("south", re.compile(r".*"))]
 SUPPLY_LAYER = "TopMetal1"
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
@@ -38,6 +40,7 @@ foreach {clock names} {%s} {
     set_input_delay 0 -clock $clock [get_ports $names -filter "direction == input"]
     set_output_delay 0 -clock $clock [get_ports $names -filter "direction == output"]
 }
+# rst_acq_n is released through the synchronizer, so the block keeps no hold check on it.
 set_false_path -hold -from [get_ports rst_acq_n]
 """ % " ".join(f"{clock} {{{names}}}" for clock, names in PORT_CLOCKS)
 DERATES = """
@@ -152,14 +155,15 @@ def check_abstract(lef_path, gds_path):
         side = edge_of(rect, width, height)
         boxes, texts = gds_pins.get(layer, ([], []))
         labelled = any(text == name and box.contains(position) for text, position in texts)
-        if layer not in SIGNAL_LAYERS or side is None or box not in boxes or not labelled:
+        planned = next(edge for edge, pattern in PLANNED_EDGES if pattern.fullmatch(name))
+        if side != planned or layer != EDGE_LAYERS[side] or box not in boxes or not labelled:
             check(False, f"pin {name} on {layer} at {rect}: edge {side}, "
                          f"{'a' if box in boxes else 'no'} GDS pin shape, {'a' if labelled else 'no'} label")
             continue
         edges.setdefault((side, layer), []).append(name)
     placed = sum(len(names) for names in edges.values())
-    check(placed == len(signal), f"{placed} of {len(signal)} signal pins lie on an edge of the outline, "
-                                 "on their LEF layer, with a GDS pin shape and label of their name")
+    check(placed == len(signal), f"{placed} of {len(signal)} signal pins lie on their planned edge of the outline "
+                                 "and its layer, with a GDS pin shape and label of their name")
     for (side, layer), names in sorted(edges.items()):
         print(f"      {side:5s} {layer:9s} {len(names):3d} pins")
     lef_shapes = sum(1 for pin in signal.values() for layer, _ in pin["shapes"] if layer in SIGNAL_LAYERS)
@@ -290,8 +294,10 @@ def time_ports(corner, views, database, work, root):
         channel.write("source flow/settings.tcl\nset_thread_count 1\n")
         channel.write(f"foreach lib ${corner.split('_')[0]}_libs {{ read_liberty $lib }}\n")
         channel.write(f"read_db {os.path.abspath(database)}\n")
-        channel.write(f"read_spef {os.path.abspath(spef)}\n")
-        channel.write(CONSTRAINTS + report(results["block"]) + DERATES + report(results["block_derated"]))
+        # The SPEF is read after the port loads, which the timer would
+        # otherwise leave out of each net's reduced model.
+        channel.write(CONSTRAINTS + f"read_spef {os.path.abspath(spef)}\n")
+        channel.write(report(results["block"]) + DERATES + report(results["block_derated"]))
     run(["openroad", "-exit", "-no_init", "-no_splash", block_tcl], os.path.join(folder, "block.log"), root)
 
     # MACRO IN AN EMPTY TOP
