@@ -388,9 +388,6 @@ shows it, and the sign-off misses stand in ``signoff/pending``.
    * - the LEF has no antenna figures, so the chip must protect the nets it joins to the block's pins itself
      - none given
      - views-1
-   * - the Liberty's ``area`` is not the outline's
-     - 4,256,789 um2
-     - views-1
    * - the sign-off run's record file has not been written
      - none
      - signoff-2

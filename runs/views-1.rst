@@ -6,7 +6,7 @@ SPEF at nominal RC, so the per-corner SPEFs of signoff-2
 (``parasitics/slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``, capacitance
 x1.12 and x0.88) stood in for ``build/final/acq.CORNER.spef``. Each view
 session ran on one thread and took 10 to 60 s, and ``scripts/check_views.py``
-took 2 minutes for both corners. Three faults of the stock commands showed up
+took 2 minutes for both corners. Four faults of the stock commands showed up
 and are worked around in ``flow/views.tcl`` and ``flow/timing_view.tcl``. Two
 limits of the Liberty views remain and are stated in the hand-off note.
 
@@ -37,6 +37,11 @@ Liberty
   the load removed). The script sets the output load to 0 before writing and
   reads the SPEF again, since the timer keeps a net's reduced model from
   before a later ``set_load``.
+* ``write_timing_model`` lists ``VDD`` and ``VSS`` as plain inputs and gives
+  the cell its own sum of areas (4,256,789 um2), written without a semicolon.
+  The script rewrites the two supplies as ``pg_pin`` with a ``voltage_map``,
+  as in the kit's SRAM views, and sets the area to the outline's
+  (4,515,460.992 um2). Yosys and OpenSTA read the result.
 * ``write_timing_model`` ignores ``set_timing_derate``. A model written with
   derates of 0.5 and 2.0 equalled the one written with 0.95 and 1.05 byte for
   byte. The views are therefore nominal. A chip that sets the same 5% derates
@@ -92,7 +97,9 @@ session), and the test failed with 318 FAIL lines::
     FAIL  fast_1p32V_m40C nominal: 267 port slacks from the view lie within 3050.2 ps of flat timing (at most 5)
 
 ``signoff run signoff/acq.toml --only rebuilt`` passed its 5 items with the
-views committed from this run.
+views that ``make views`` copied into ``views/``. With the slow view's
+earliest ``clk_acq`` insertion raised from 3.302 to 3.402 ns in the copy, it
+failed one of them.
 
 Sizes
 -----
@@ -105,7 +112,7 @@ Sizes
    * - ``acq.lef``
      - 36,874
    * - ``acq.slow_1p08V_125C.lib``, ``acq.fast_1p32V_m40C.lib``
-     - 129,502 each
+     - 129,570 each
    * - ``acq.v.gz`` (11.0 MB unpacked)
      - 1,315,692
    * - ``acq_power.v.gz`` (16.0 MB unpacked)
@@ -122,7 +129,6 @@ Not checked
 
 * The views were not placed in a chip flow: no chip grid was built over the
   macro, and no chip router reached its pins.
-* The LEF carries no antenna figures, and the Liberty's ``area`` is the
-  command's own figure (4,256,789 um2), not the outline's.
+* The LEF carries no antenna figures.
 * The SPEFs, SDCs and GDS are not held to a rebuild by ``[[rebuilt]]``. The
   SPEF header and the GDS carry the time they were written.

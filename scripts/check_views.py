@@ -347,7 +347,7 @@ def main():
     for corner in arguments.corners:
         lib = os.path.join(arguments.views, f"acq.{corner}.lib")
         if os.path.isfile(lib):
-            lib_pins = set(re.findall(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)', open(lib).read(), re.M))
+            lib_pins = set(re.findall(r'^\s*(?:pg_)?pin\s*\(\s*"?([^")]+)"?\s*\)', open(lib).read(), re.M))
             check(lib_pins == set(lef_pins), f"{corner}: the Liberty has the LEF's {len(lef_pins)} pins ({len(lib_pins)} pins)")
         print(f"Ports at {corner}, view against flat timing")
         time_ports(corner, arguments.views, arguments.db, arguments.work, root)
