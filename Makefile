@@ -192,9 +192,9 @@ $(VIEW_BUILD)/$(DESIGN).%.spef.gz: $(BUILD)/final/$(DESIGN).%.spef
 	@mkdir -p $(@D)
 	gzip -n -c $< > $@
 
-# A compressed GDS over 50 MB is not committed. Should it grow that far, the
-# release record must give its size and SHA-256, and views must remake it from
-# the committed sources instead.
+# A compressed GDS over 50 MB is too large to commit, so make stops there. The
+# GDS would then be left out of views/, made again from the committed sources,
+# and given with its size and SHA-256 in the release record.
 $(VIEW_BUILD)/$(DESIGN).gds.gz: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	gzip -n -c $< > $@
