@@ -9,8 +9,8 @@ pins, the SPEF of each corner, the SDC of each mode and the GDS.
 ``views/README.rst`` says how each is made. This note is for the engineer who
 places the macro on the chip.
 
-Figures marked *final-2* come from the views of run views-1 and the sign-off
-run signoff-2, both on final-2, the last complete layout. The closure run
+Every figure here comes from final-2, the last complete layout, through its
+views (run views-1) or its sign-off run (signoff-2), as named. The closure run
 replaces final-2, and every figure marked *to be filled* must then be taken
 from its views and its sign-off run.
 
@@ -37,7 +37,7 @@ TopMetal2 is left to the chip.
    * - east
      - Metal3
      - ``cm_req_valid``, ``cm_req_ready``, ``cm_req_data[31:0]``, ``cm_res_valid``, ``cm_res_ready``, ``cm_res_data[63:0]``
-     - 25.20 to 732.06 from the south corner, in this order, 7.14 apart
+     - 25.20 to 732.06 from the south corner, in this order with bit 0 of each bus southmost, 7.14 apart
    * - south
      - Metal4
      - ``clk_acq``, ``rst_acq_n``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
@@ -100,9 +100,10 @@ its registers, which sign-off measures.
      - 0.155 to 0.160 ns
      - 0.183 ns
 
-The insertion comes from the views of final-2 and the mean arrival from
-signoff-2 (derated, so slightly later). Both are *to be filled* from the
-closure run.
+The insertion comes from the views of final-2 (nominal, from a sharp edge at
+the clock pin). The mean arrival comes from signoff-2 and is later, because it
+is derated and counts from the sg13g2_buf_4 that the block's SDC puts on every
+input, the clocks included. Both are *to be filled* from the closure run.
 
 The chip must balance the registers that talk to the block against this
 insertion. Its ``clk_acq`` tree must reach the macro's clock pin about 3.8 ns
@@ -249,8 +250,10 @@ Either reset may be asserted alone, at any time, and the interface note
 engine takes a request only after its first configuration copy, so
 ``cm_req_ready`` rises only once ``hclk`` runs with ``hresetn`` high. The
 chip must bound the wire of ``rst_acq_n`` to one ``clk_acq`` period, as the
-block does (``set_max_delay 9.43 -ignore_clock_latency`` with no hold check),
-and the setup arc of ``rst_acq_n`` in the Liberty stands for that bound. With
+block does (``set_max_delay 9.43 -ignore_clock_latency`` with no hold check).
+The Liberty gives ``rst_acq_n`` a setup arc, the recovery check of the
+synchronizer's flops. The release is synchronized inside, so the chip replaces
+that check by the bound. With
 ``test_mode`` at 1 the pin bypasses the synchronizer, so the test controller
 drives the engine's reset directly.
 
@@ -340,7 +343,7 @@ Corners
      - maximum RC, capacitance x1.12
    * - fast_1p32V_m40C
      - 1.32 V, -40 C
-     - 1.32 V, -55 C, the kit's nearest view
+     - 1.32 V, -55 C, the kit's only fast view
      - minimum RC, capacitance x0.88
 
 Sign-off checks setup and hold at both corners, with 5% derates on cells and
