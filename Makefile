@@ -85,6 +85,14 @@ $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha
 
 floorplan: $(BUILD)/grid/$(DESIGN).odb
 
+# SLICE GATE
+# From placement on, a stage's database must keep the SRAM pin registers in
+# their slices before the next stage reads it. The check's output stays in
+# slices.log, and slices.rpt is written only when it passes.
+$(BUILD)/%/slices.rpt: $(BUILD)/%/$(DESIGN).odb scripts/check_slices.py
+	@$(OPENROAD_PYTHON) scripts/check_slices.py $< > $(@D)/slices.log 2>&1 || { grep -v '^PASS' $(@D)/slices.log; exit 1; }
+	@cp $(@D)/slices.log $@
+
 # PLACEMENT
 $(BUILD)/global/inputs.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
 	$(call digest,$(BUILD)/grid/inputs.sha flow/global_place.tcl flow/constraints.tcl $(SDC) $(SETTINGS))
@@ -105,7 +113,7 @@ $(BUILD)/ties/$(DESIGN).odb: $(BUILD)/ties/inputs.sha
 	$(call timed,ties,$(OPENROAD_PYTHON) flow/share_ties.py $(BUILD)/scan/$(DESIGN).odb $@)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/ties/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/ties/inputs.sha flow/detail_place.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/ties/inputs.sha flow/detail_place.tcl flow/keep_slices.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call timed,place,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/ties/$(DESIGN).odb $(OPENROAD) flow/detail_place.tcl)
@@ -113,40 +121,40 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
 	$(OPENROAD_PYTHON) flow/picture.py $< $@
 
-place: $(BUILD)/place/$(DESIGN).odb
+place: $(BUILD)/place/slices.rpt
 
 # CLOCK TREE
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/place/inputs.sha flow/cts.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/slices.rpt FORCE
+	$(call digest,$(BUILD)/place/inputs.sha flow/cts.tcl flow/keep_slices.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(call timed,cts,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/$(DESIGN).odb $(OPENROAD) flow/cts.tcl)
 
-cts: $(BUILD)/cts/$(DESIGN).odb
+cts: $(BUILD)/cts/slices.rpt
 
 # ROUTING
-$(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/cts/inputs.sha flow/global_route.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+$(BUILD)/groute/inputs.sha: $(BUILD)/cts/slices.rpt FORCE
+	$(call digest,$(BUILD)/cts/inputs.sha flow/global_route.tcl flow/keep_slices.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
 	$(call timed,groute,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/cts/$(DESIGN).odb $(OPENROAD) flow/global_route.tcl)
 
-$(BUILD)/shift/inputs.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/groute/inputs.sha flow/shift_hold.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+$(BUILD)/shift/inputs.sha: $(BUILD)/groute/slices.rpt FORCE
+	$(call digest,$(BUILD)/groute/inputs.sha flow/shift_hold.tcl flow/keep_slices.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/shift/$(DESIGN).odb: $(BUILD)/shift/inputs.sha
 	$(call timed,shift,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/groute/$(DESIGN).odb $(OPENROAD) flow/shift_hold.tcl)
 
-$(BUILD)/route/inputs.sha: $(BUILD)/shift/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/shift/inputs.sha flow/detail_route.tcl $(SETTINGS))
+$(BUILD)/route/inputs.sha: $(BUILD)/shift/slices.rpt FORCE
+	$(call digest,$(BUILD)/shift/inputs.sha flow/detail_route.tcl flow/keep_slices.tcl $(SETTINGS))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call timed,route,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/shift/$(DESIGN).odb $(OPENROAD) flow/detail_route.tcl)
 
-route: $(BUILD)/route/$(DESIGN).odb
+route: $(BUILD)/route/slices.rpt
 
 # FINAL VIEWS AND GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/route/slices.rpt FORCE
 	$(call digest,$(BUILD)/route/inputs.sha flow/final.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
@@ -155,7 +163,7 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(BUILD)/final/$(DESIGN).def $@)
 
-final: $(BUILD)/final/$(DESIGN).gds
+final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/slices.rpt
 
 # SIGN-OFF
 # Every check runs, and the target fails if any of them failed.

@@ -16,6 +16,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set block [ord::get_db_block]
 
+# SLICE REGISTERS
+# The nets into the SRAMs stay open to hold repair in this stage only.
+set keep_launch_nets 0
+source flow/keep_slices.tcl
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, balanced apart
 # from the registers at their pins. Their clock pins are taken off the clock
@@ -143,6 +148,8 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+set keep_launch_nets 1
+source flow/keep_slices.tcl
 estimate_parasitics -placement
 global_connect
 

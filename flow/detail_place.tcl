@@ -22,6 +22,9 @@ foreach port {scan_en test_mode} {
         -buffer_name input_$port -net_name ${port}_buffered -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [expr {[$box yMax] + 20000}]]]
 }
 
+# SLICE REGISTERS
+source flow/keep_slices.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

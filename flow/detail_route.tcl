@@ -2,6 +2,7 @@ source flow/settings.tcl
 set_thread_count $threads
 set out_dir $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
+source flow/keep_slices.tcl
 if {![grt::have_routes]} {
     error "$::env(INPUT_DB) holds no global route"
 }
@@ -14,10 +15,16 @@ detailed_route {*}$route_options
 
 # ANTENNAS
 # Each repair round adds diodes and routes the changed nets again.
+# A diode may land on a kept net, so the net marks are lifted for the repair.
+set block [ord::get_db_block]
 for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $out_dir/antenna.rpt]} {incr round} {
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
     repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
     detailed_route {*}$route_options
 }
+source flow/keep_slices.tcl
 check_antennas -report_file $out_dir/antenna.rpt
 
 # FILL

@@ -31,6 +31,11 @@ proc add_diode {net iterm} {
     $diode setLocation [$box xCenter] [$box yCenter]
     $diode setPlacementStatus PLACED
 }
+# The diodes join the kept nets at the SRAM pins, so those nets' marks are
+# lifted for this step.
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -61,6 +66,7 @@ foreach macro [$block getInsts] {
 }
 puts "GRT $diodes diodes at macro pins"
 global_connect
+source flow/keep_slices.tcl
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
 check_placement -verbose
@@ -89,7 +95,12 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 global_connect
 
 # ANTENNAS
+# A diode may land on a kept net, so the net marks are lifted for the repair.
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+source flow/keep_slices.tcl
 check_placement -verbose
 estimate_parasitics -global_routing
 

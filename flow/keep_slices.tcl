@@ -1,12 +1,11 @@
 set block [ord::get_db_block]
 set pass_through {^sg13g2_(buf_[0-9]+|dlygate\w+|inv_[0-9]+)$}
-set slice_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set slice_reach [expr {60 * [$block getDbUnitsPerMicron]}]
 set split_master [[ord::get_db] findMaster sg13g2_buf_2]
 
 # PIN PATHS
 # Every signal pin of an SRAM, its clock aside, is traced to its register
-# through buffers, delay cells and inverters. The registers, the cells between
-# and the nets of the path are kept.
+# through buffers, delay cells and inverters.
 set kept_insts {}
 set kept_nets {}
 set register_outputs {}
@@ -62,8 +61,8 @@ foreach macro [$block getInsts] {
 
 # FAR LOADS
 # A pin register's output may also feed a scan hop or a port buffer hundreds
-# of microns away, which would drag the SRAM net with it. Such loads are moved
-# behind a buffer beside the register, so that the kept net stays local.
+# of microns away, which would stretch the SRAM net with it. Loads beyond
+# 60 um are moved behind a buffer beside the register.
 set splits 0
 dict for {net source} $register_outputs {
     if {[$net isDoNotTouch]} {
@@ -102,22 +101,20 @@ dict for {net source} $register_outputs {
 global_connect
 
 # MARKS
-# No repair may move, resize or buffer what is marked. The SRAM inputs need
-# about 0.4 ns of hold at the fast corner, which only delay cells in front of
-# them give, so the clock tree stage sets keep_launch_nets to 0 for its hold
-# repair and sources this file again after it. The tree builder reconnects
-# every register's clock pin and stops at a dont_touch register, so that stage
-# also lifts every mark before the tree.
+# Placement is locked and the nets are dont_touch. A dont_touch mark on the
+# registers themselves would stop repair_design at any net that feeds one of
+# their D or SCD pins (RSZ-3006), and the tree builder at their clock pins. The
+# SRAM inputs need about 0.4 ns of hold at the fast corner, which only delay
+# cells in front of them give, so the clock tree stage sets keep_launch_nets
+# to 0 for its repair and sources this file again after it.
 if {![info exists keep_launch_nets]} {
     set keep_launch_nets 1
 }
 foreach inst [dict keys $kept_insts] {
-    if {![$inst isFixed]} {
-        $inst setPlacementStatus FIRM
-    }
-    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
 }
 foreach net [dict keys $kept_nets] {
-    $net setDoNotTouch [expr {$keep_launch_nets || ![dict exists $register_outputs $net] && ![dict exists $launch_nets $net]}]
+    set launch [expr {[dict exists $register_outputs $net] || [dict exists $launch_nets $net]}]
+    $net setDoNotTouch [expr {$keep_launch_nets || !$launch}]
 }
 puts "SLICES kept [dict size $kept_insts] cells and [dict size $kept_nets] nets at the SRAM pins, $splits far loads split off"

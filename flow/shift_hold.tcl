@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_place
+source flow/keep_slices.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

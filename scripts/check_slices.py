@@ -111,8 +111,9 @@ def run(path):
     check(len(macros) > 0, f"{len(macros)} macros in {path}")
 
     # LENGTH MODE
-    # Routed wire length when the data nets carry wires, else the Manhattan
-    # distance between the two pins of each net on the path.
+    # Routed wire length when the data nets carry wires, else the half
+    # perimeter of each net's pins. A net is routed to all of its loads, so a
+    # far branch off the path counts as well.
     data_nets = []
     for macro in macros:
         kind = [pattern for key, pattern in DATA_PINS.items() if key in macro.getMaster().getName()]
@@ -125,14 +126,19 @@ def run(path):
         check(wired == len(data_nets), f"{wired} of {len(data_nets)} data nets routed")
         print("lengths: routed wire length from the database, summed over the nets from pin to register")
     else:
-        print("lengths: estimated after placement, pin-to-pin Manhattan distance summed over the nets from pin to register")
+        print("lengths: estimated before routing, half perimeter of each net's pins summed over the nets from pin to register")
 
     def length(net, one, other):
         if routed:
             wire = net.getWire()
             return wire.getLength() if wire is not None else float("inf")
-        (x1, y1), (x2, y2) = centre(one.getBBox()), centre(other.getBBox())
-        return abs(x1 - x2) + abs(y1 - y2)
+        points = [centre(iterm.getBBox()) for iterm in net.getITerms()]
+        for bterm in net.getBTerms():
+            for bpin in bterm.getBPins():
+                points.append(centre(bpin.getBBox()))
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
 
     for macro in macros:
         master = macro.getMaster()
