@@ -37,59 +37,151 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set clocked {}
+foreach iterm $macro_clock_pins {
+    dict lappend clocked [$iterm getInst] $iterm
+}
+
+# CLOCK GATES
+# The placer leaves each clock gate beside its enable logic in the control
+# band, up to 1,800 um from the registers it clocks. Each gate is moved to the
+# middle of its registers, so that its branch starts where its loads are.
+foreach gate [$block getInsts] {
+    if {![string match *lgcp* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set loads [[$gate findITerm GCLK] getNet]
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$loads getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            set x [expr {$x + [$box xCenter]}]
+            set y [expr {$y + [$box yCenter]}]
+            incr count
+        }
+    }
+    if {$count && $move_clock_gates} {
+        $gate setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+        puts "CTS [$gate getName] moved to the middle of its $count loads"
+    }
+}
+
+# WRAPPER SUBTREES
+# The main tree spread one wrapper's pin registers over leaves up to 450 ps
+# apart. Each wrapper's pin registers get a buffer of their own at its pin
+# edge, on the net that clocked them, and the tree builder builds their subtree
+# below it.
+set subtrees {}
+dict for {macro pins} $clocked {
+    set wrapper [string range [$macro getName] 0 end-[string length .u_macro]]
+    set registers {}
+    foreach inst [dict keys $kept_insts] {
+        if {[string first $wrapper. [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+            lappend registers $inst
+        }
+    }
+    if {!$wrapper_subtrees} {
+        dict set subtrees $macro [list $registers ""]
+        continue
+    }
+    set parent [[[lindex $registers 0] findITerm CLK] getNet]
+    set x 0
+    foreach iterm $pins {
+        incr x [expr {[[$iterm getBBox] xCenter] / [llength $pins]}]
+    }
+    set y 0
+    foreach inst $registers {
+        incr y [expr {[[[$inst findITerm CLK] getBBox] yCenter] / [llength $registers]}]
+    }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $wrapper_root_buffer] ${wrapper}_clock_root]
+    set root_net [odb::dbNet_create $block ${wrapper}_clock]
+    $root_net setSigType CLOCK
+    [$root findITerm A] connect $parent
+    [$root findITerm X] connect $root_net
+    foreach inst $registers {
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] ne $parent} {
+            error "CTS: $wrapper has pin registers on more than one clock net"
+        }
+        $clock_pin disconnect
+        $clock_pin connect $root_net
+    }
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    dict set subtrees $macro [list $registers $root_net]
+    puts "CTS $wrapper: [llength $registers] pin registers on [$root_net getName] from [$parent getName]"
+}
+global_connect
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
-    -balance_levels -repair_clock_nets -apply_ndr none
+    -balance_levels -apply_ndr none
 
-# SRAMS ONTO THE REGISTER LEAVES
-# A wrapper's registers can hang on many leaves, whose arrivals spread by
-# about 300 ps. Each macro joins the leaf whose arrival lies nearest the middle
-# of that spread, so that no register is clocked far from its macro. Where the
-# leaf is full, a copy of its buffer on the same parent net drives the macro
-# alone, so the macro stays at the depth of its registers.
+# LONG CLOCK WIRES
+# A few registers at the west edge hang on a trunk net of about 1,000 um,
+# whose slew exceeds the clock limit at the typical corner. The SRAM pins are
+# not hung yet, so no buffer lands between them and their leaf.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set clocked {}
-foreach iterm $macro_clock_pins {
-    dict lappend clocked [$iterm getInst] $iterm
-}
+repair_clock_nets -max_wire_length $clock_wire_length
+
+# SRAMS ONTO THE REGISTER LEAVES
+# Each macro joins the leaf of its pin registers whose arrival lies nearest
+# the middle of their spread, the nearer to its clock pins of two leaves within
+# 20 ps. Where the leaf is full, a copy of its buffer on the same parent net,
+# beside it, drives the macro alone, so the macro stays at the depth of its
+# registers.
+estimate_parasitics -placement
 dict for {macro pins} $clocked {
-    set wrapper [string range [$macro getName] 0 end-[string length .u_macro]]
+    lassign [dict get $subtrees $macro] registers
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        incr x [expr {[$box xCenter] / [llength $pins]}]
+        incr y [expr {[$box yCenter] / [llength $pins]}]
+    }
     set leaves {}
-    foreach inst [$block getInsts] {
-        if {[string first $wrapper. [$inst getName]] != 0 || ![[$inst getMaster] isSequential]} {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-            set name [string map {\\ "" [ \\[ ] \\]} [$inst getName]]
-            dict set leaves [[$clock_pin getNet] getName] [get_property [get_pins $name/CLK] arrival_max_rise]
+    foreach inst $registers {
+        set name [string map {\\ "" [ \\[ ] \\]} [$inst getName]]
+        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        set net [[$inst findITerm CLK] getNet]
+        if {![dict exists $leaves $net] || $arrival > [dict get $leaves $net]} {
+            dict set leaves $net $arrival
         }
     }
     set arrivals [lsort -real [dict values $leaves]]
     set middle [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
     set leaf ""
     dict for {net arrival} $leaves {
-        if {$leaf eq "" || abs($arrival - $middle) < $distance} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set box [$iterm getBBox]
+            }
+        }
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        set score [expr {round(abs($arrival - $middle) / 0.020) * 1e9 + $distance}]
+        if {$leaf eq "" || $score < $best} {
             set leaf $net
-            set distance [expr {abs($arrival - $middle)}]
+            set best $score
+            set leaf_distance $distance
         }
     }
-    puts "CTS [$macro getName]: [dict size $leaves] leaves from [format %.3f [lindex $arrivals 0]] to [format %.3f [lindex $arrivals end]] ns, $leaf at [format %.3f [dict get $leaves $leaf]] ns"
-    set leaf_net [$block findNet $leaf]
-    set loads [expr {[llength [$leaf_net getITerms]] - 1}]
+    puts "CTS [$macro getName]: [dict size $leaves] leaves from [format %.3f [lindex $arrivals 0]] to [format %.3f [lindex $arrivals end]] ns, [$leaf getName] at [format %.3f [dict get $leaves $leaf]] ns, [format %.0f [expr {$leaf_distance / 1000.0}]] um from the clock pins"
+    set loads [expr {[llength [$leaf getITerms]] - 1}]
     if {$loads + [llength $pins] <= $max_fanout} {
         foreach iterm $pins {
-            $iterm connect $leaf_net
+            $iterm connect $leaf
         }
-        puts "CTS [$macro getName] joins $leaf ($loads registers)"
+        puts "CTS [$macro getName] joins [$leaf getName] ($loads registers)"
         continue
     }
-    foreach iterm [$leaf_net getITerms] {
+    foreach iterm [$leaf getITerms] {
         if {[$iterm isOutputSignal]} {
             set leaf_buffer [$iterm getInst]
         }
@@ -103,26 +195,15 @@ dict for {macro pins} $clocked {
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $parent_net
     [$copy findITerm X] connect $copy_net
-    set x 0
-    set y 0
     foreach iterm $pins {
         $iterm connect $copy_net
-        set box [$iterm getBBox]
-        incr x [expr {[$box xCenter] / [llength $pins]}]
-        incr y [expr {[$box yCenter] / [llength $pins]}]
     }
-    $copy setLocation $x $y
+    set box [$leaf_buffer getBBox]
+    $copy setLocation [$box xMin] [$box yMin]
     $copy setPlacementStatus PLACED
     puts "CTS [$macro getName] gets [$copy getName] beside [$leaf_buffer getName] on [$parent_net getName]"
 }
 global_connect
-
-# LONG CLOCK WIRES
-# A few registers at the west edge hang on a trunk net of about 1,000 um,
-# whose slew exceeds the clock limit at the typical corner. The macro pins
-# were joined by odb, so the estimates are made again first.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $clock_wire_length
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the registers' mean clock arrival, which exists only

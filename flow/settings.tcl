@@ -116,14 +116,20 @@ set max_fanout 8
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most
-# 8 sinks and the trunk is buffered every 100 um.
+# 8 sinks. The trunk is buffered every 200 um, and the clock gates stand in the
+# middle of their registers, which took the mean insertion at the slow corner
+# from 3.94 to 3.52 ns. Each SRAM wrapper's pin registers hang on a subtree of
+# their own, from a wrapper_root_buffer at the pin edge.
 set macro_clock_names {A_CLK B_CLK}
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 50
-set clock_buffer_distance 100
+set clock_buffer_distance 200
 set clock_wire_length 300
+set move_clock_gates 1
+set wrapper_subtrees 1
+set wrapper_root_buffer sg13g2_buf_8
 # Scan hops between the capture unit's gated branch and a lane's branch lost
 # about 0.2 ns of hold from the global route to the extracted layout, so hold
 # is repaired to 0.2 ns. After the tree this meets about 4,000 endpoints.
