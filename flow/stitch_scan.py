@@ -74,6 +74,26 @@ def serpentine(inst):
     return (row, x if row % 2 == 0 else -x)
 
 
+def branch(inst):
+    # The clock tree balances each gate's branch apart from the others, and
+    # the pin registers of an SRAM wrapper get a subtree of their own. A hop
+    # between two branches loses hold from the global route to extraction, so
+    # each branch is stitched in one piece.
+    if inst.isFixed():
+        return "slices " + clean(inst.getName()).rsplit(".", 1)[0]
+    return clean(inst.findITerm("CLK").getNet().getName())
+
+
+def branch_order(flops):
+    groups = {}
+    for inst in flops:
+        groups.setdefault(branch(inst), []).append(inst)
+    ordered = []
+    for name in sorted(groups, key=lambda name: min(serpentine(inst) for inst in groups[name])):
+        ordered += sorted(groups[name], key=serpentine)
+    return ordered, len(groups)
+
+
 def set_port_net(name, net):
     bterm = block.findBTerm(name)
     if bterm is None:
@@ -102,7 +122,7 @@ def q_net(inst):
 
 chain = 0
 for clock, count in chains:
-    flops = sorted(domains[clock], key=serpentine)
+    flops, branches = branch_order(domains[clock])
     for part in range(count):
         members = flops[part * len(flops) // count:(part + 1) * len(flops) // count]
 
@@ -118,6 +138,7 @@ for clock, count in chains:
         previous = scan_in.getNet()
         length = 0
         last = None
+        crossings = sum(1 for one, other in zip(members, members[1:]) if branch(one) != branch(other))
         for inst in members:
             scd = inst.findITerm("SCD")
             scd.disconnect()
@@ -127,7 +148,8 @@ for clock, count in chains:
             last = inst.getLocation()
             previous = q_net(inst)
         set_port_net(f"scan_out[{chain}]", previous)
-        print(f"SCAN chain {chain} on {clock}: {len(members)} flops, {length / dbu / 1000:.1f} mm of links")
+        print(f"SCAN chain {chain} on {clock}: {len(members)} flops, {length / dbu / 1000:.1f} mm of links, "
+              f"{crossings} hops between {branches} clock branches")
         chain += 1
 
 odb.write_db(db, target)
