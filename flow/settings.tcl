@@ -118,7 +118,7 @@ set max_fanout 8
 # Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most
 # 8 sinks. The trunk is buffered every 200 um, and the clock gates stand in the
 # middle of their registers, which took the mean insertion at the slow corner
-# from 3.94 to 3.52 ns. Each SRAM wrapper's pin registers hang on a subtree of
+# from 3.96 to 3.53 ns. Each SRAM wrapper's pin registers hang on a subtree of
 # their own, from a wrapper_root_buffer at the pin edge.
 set macro_clock_names {A_CLK B_CLK}
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -130,10 +130,11 @@ set clock_wire_length 300
 set move_clock_gates 1
 set wrapper_subtrees 1
 set wrapper_root_buffer sg13g2_buf_8
-# Scan hops between the capture unit's gated branch and a lane's branch lost
-# about 0.2 ns of hold from the global route to the extracted layout, so hold
-# is repaired to 0.2 ns. After the tree this meets about 4,000 endpoints.
-set hold_margin 0.2
+# Endpoints held at the margin in groute-2 lost up to 0.116 ns of hold by
+# sign-off at the fast corner on data paths between two clock branches, with
+# the wire estimates of flow/rc.tcl, and up to 0.051 ns on scan hops within a
+# branch. The chains keep to one branch, so the data paths set the margin.
+set hold_margin 0.15
 
 # ROUTING
 set layer_adjustments {
