@@ -18,7 +18,8 @@ foreach name $macro_names {
     lappend fast_libs $sram_dir/lib/${name}_fast_1p32V_m55C.lib
 }
 set site CoreSite
-set threads 8
+# THREADS in the environment pins another count, for runs side by side.
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # SYNTHESIS
 set synth_clock_ps 9430
