@@ -110,6 +110,7 @@ module acq_capture (
   logic [10:0] read_count_q;
   logic [2:0]  slot_valid_q;
   logic [10:0] twiddle_index_q;
+  logic [2:0]  select_early_q;
   logic [2:0]  select_q;
   logic        read_word;
 
@@ -136,18 +137,21 @@ module acq_capture (
 
       if (read_start) begin
         twiddle_index_q <= '0;
-      end else if (slot_valid_q[1]) begin
+      end else if (slot_valid_q[0]) begin
         twiddle_index_q <= twiddle_index_q + 11'd1;
       end
     end
   end
 
+  // The twiddle table answers three cycles after its index, so the index runs
+  // two cycles ahead of the sample select.
   always_ff @(posedge clk) begin
-    select_q <= twiddle_index_q[2:0];
+    select_early_q <= twiddle_index_q[2:0];
+    select_q       <= select_early_q;
   end
 
   assign twiddle_index   = twiddle_index_q;
-  assign twiddle_request = slot_valid_q[1] && rotate_q;
+  assign twiddle_request = slot_valid_q[0] && rotate_q;
 
   // MEMORY PORT
   assign snap_en      = write_q || read_word;

@@ -329,22 +329,18 @@ module acq_fft (
   // ACCESS PIPELINE
   entry_t [6:0] entry;
   logic         read;
-  logic [10:0]  twiddle_early;
-  logic         twiddle_early_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry <= '0;
       read <= 1'b0;
-      twiddle_early_request <= 1'b0;
       twiddle_request <= 1'b0;
       work_wr_en0 <= 1'b0;
       work_wr_en1 <= 1'b0;
     end else begin
       entry[0] <= issue_entry;
       read <= issue_butterfly || issue_copy;
-      twiddle_early_request <= issue_butterfly;
-      twiddle_request <= twiddle_early_request;
+      twiddle_request <= issue_butterfly;
 
       entry[1] <= entry[0];
       entry[2] <= entry[1];
@@ -358,9 +354,10 @@ module acq_fft (
     end
   end
 
+  // The table takes three cycles, so the index leaves with the read address
+  // and its values arrive in cycle 3 with the read data.
   always_ff @(posedge clk) begin
-    twiddle_early <= twiddle_next;
-    twiddle_index <= twiddle_early;
+    twiddle_index <= twiddle_next;
   end
 
   assign work_rd_en = read;
