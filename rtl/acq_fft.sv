@@ -61,10 +61,9 @@ module acq_fft (
   output logic               peak_valid,
   output logic signed [15:0] peak_a_i,
   output logic signed [15:0] peak_a_q,
-  output logic [10:0]        peak_a_phase,
   output logic signed [15:0] peak_b_i,
   output logic signed [15:0] peak_b_q,
-  output logic [10:0]        peak_b_phase,
+  output logic [9:0]         peak_phase,              // of A, B being 1024 above
   output logic               peak_finish,
 
   output logic [3:0]         exponent
@@ -574,10 +573,9 @@ module acq_fft (
   assign peak_valid = written_peak;
   assign peak_a_i = written_a_i;
   assign peak_a_q = written_a_q;
-  assign peak_a_phase = {1'b0, written_phase};
   assign peak_b_i = written_b_i;
   assign peak_b_q = written_b_q;
-  assign peak_b_phase = {1'b1, written_phase};
+  assign peak_phase = written_phase;
 
   // COPY REGISTERS
   logic [31:0] copy_a;

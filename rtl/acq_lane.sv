@@ -174,10 +174,9 @@ module acq_lane (
   logic               peak_valid;
   logic signed [15:0] peak_a_i;
   logic signed [15:0] peak_a_q;
-  logic [10:0]        peak_a_phase;
   logic signed [15:0] peak_b_i;
   logic signed [15:0] peak_b_q;
-  logic [10:0]        peak_b_phase;
+  logic [9:0]         peak_phase;
   logic               peak_finish;
 
   acq_fft u_fft (
@@ -226,10 +225,9 @@ module acq_lane (
     .peak_valid           (peak_valid),
     .peak_a_i             (peak_a_i),
     .peak_a_q             (peak_a_q),
-    .peak_a_phase         (peak_a_phase),
     .peak_b_i             (peak_b_i),
     .peak_b_q             (peak_b_q),
-    .peak_b_phase         (peak_b_phase),
+    .peak_phase           (peak_phase),
     .peak_finish          (peak_finish),
     .exponent             (exponent)
   );
@@ -265,10 +263,9 @@ module acq_lane (
     .entry_valid   (peak_valid),
     .entry_a_i     (peak_a_i),
     .entry_a_q     (peak_a_q),
-    .entry_a_phase (peak_a_phase),
     .entry_b_i     (peak_b_i),
     .entry_b_q     (peak_b_q),
-    .entry_b_phase (peak_b_phase),
+    .entry_phase   (peak_phase),
     .finish        (peak_finish),
     .done          (peak_done),
     .best          (result_best),

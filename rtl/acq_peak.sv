@@ -4,12 +4,11 @@ module acq_peak (
   input  logic               rst_n,
   input  logic               clear,
   input  logic               entry_valid,
-  input  logic signed [15:0] entry_a_i,
+  input  logic signed [15:0] entry_a_i,     // code phase entry_phase
   input  logic signed [15:0] entry_a_q,
-  input  logic [10:0]        entry_a_phase,
-  input  logic signed [15:0] entry_b_i,
+  input  logic signed [15:0] entry_b_i,     // code phase entry_phase + 1024
   input  logic signed [15:0] entry_b_q,
-  input  logic [10:0]        entry_b_phase,
+  input  logic [9:0]         entry_phase,
   input  logic               finish,
   output logic               done,
   output logic [15:0]        best,
@@ -18,16 +17,23 @@ module acq_peak (
 );
 
   // A key is {magnitude, inverted phase}, so that a larger key is the larger
-  // magnitude and, between equal magnitudes, the lower phase.
+  // magnitude and, between equal magnitudes, the lower phase. Keys and lists
+  // hold phase bits 9 to 0 only, and widen() adds bit 10 of the stream where
+  // the two lists meet. Stored, that bit was a constant register which
+  // synthesis removed, and the RTL comparison of signoff-2 failed on it.
   localparam int DEPTH = 6;
+
+  function automatic logic [26:0] widen(input logic [25:0] key, input logic stream_a);
+    widen = {key[25:10], stream_a, key[9:0]};
+  endfunction
 
   // MAGNITUDE
   // Components lie within +-32767, so |I| + |Q| fits 16 bits.
   logic [15:0] magnitude_a;
   logic [15:0] magnitude_b;
   logic        entry_valid_q;
-  logic [26:0] key_a_q;
-  logic [26:0] key_b_q;
+  logic [25:0] key_a_q;
+  logic [25:0] key_b_q;
 
   assign magnitude_a = 16'(entry_a_i[15] ? -entry_a_i : entry_a_i) + 16'(entry_a_q[15] ? -entry_a_q : entry_a_q);
   assign magnitude_b = 16'(entry_b_i[15] ? -entry_b_i : entry_b_i) + 16'(entry_b_q[15] ? -entry_b_q : entry_b_q);
@@ -41,25 +47,26 @@ module acq_peak (
   end
 
   always_ff @(posedge clk) begin
-    key_a_q <= {magnitude_a, ~entry_a_phase};
-    key_b_q <= {magnitude_b, ~entry_b_phase};
+    key_a_q <= {magnitude_a, ~entry_phase};
+    key_b_q <= {magnitude_b, ~entry_phase};
   end
 
   // SORTED LISTS
   // Each stream keeps its six largest keys in descending order, filled entries
   // first. The new key is compared with all six in parallel and the compares
   // form a thermometer code. Only the fill bits are reset, because an empty
-  // entry never takes part in a compare.
-  logic [26:0]      list_a_q [DEPTH];
-  logic [26:0]      list_b_q [DEPTH];
-  logic [DEPTH-1:0] filled_a_q;
-  logic [DEPTH-1:0] filled_b_q;
-  logic [26:0]      insert_a [DEPTH];
-  logic [26:0]      insert_b [DEPTH];
-  logic [DEPTH-1:0] insert_filled_a;
-  logic [DEPTH-1:0] insert_filled_b;
-  logic [DEPTH-1:0] above_a;
-  logic [DEPTH-1:0] above_b;
+  // entry never takes part in a compare. The lists are packed so that every
+  // flop keeps its RTL bit name through flat synthesis.
+  logic [DEPTH-1:0][25:0] list_a_q;
+  logic [DEPTH-1:0][25:0] list_b_q;
+  logic [DEPTH-1:0]       filled_a_q;
+  logic [DEPTH-1:0]       filled_b_q;
+  logic [DEPTH-1:0][25:0] insert_a;
+  logic [DEPTH-1:0][25:0] insert_b;
+  logic [DEPTH-1:0]       insert_filled_a;
+  logic [DEPTH-1:0]       insert_filled_b;
+  logic [DEPTH-1:0]       above_a;
+  logic [DEPTH-1:0]       above_b;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -121,11 +128,11 @@ module acq_peak (
 
   // The choice of list for the next pop is compared a cycle ahead for both
   // possible heads, so that the pop select comes straight from a register.
-  assign a_leads             = filled_a_q[0] && (!filled_b_q[0] || (list_a_q[0] > list_b_q[0]));
-  assign a_leads_after_pop_a = filled_a_q[1] && (!filled_b_q[0] || (list_a_q[1] > list_b_q[0]));
-  assign a_leads_after_pop_b = filled_a_q[0] && (!filled_b_q[1] || (list_a_q[0] > list_b_q[1]));
+  assign a_leads             = filled_a_q[0] && (!filled_b_q[0] || (widen(list_a_q[0], 1'b1) > widen(list_b_q[0], 1'b0)));
+  assign a_leads_after_pop_a = filled_a_q[1] && (!filled_b_q[0] || (widen(list_a_q[1], 1'b1) > widen(list_b_q[0], 1'b0)));
+  assign a_leads_after_pop_b = filled_a_q[0] && (!filled_b_q[1] || (widen(list_a_q[0], 1'b1) > widen(list_b_q[1], 1'b0)));
 
-  assign winner        = take_a_q ? list_a_q[0] : list_b_q[0];
+  assign winner        = take_a_q ? widen(list_a_q[0], 1'b1) : widen(list_b_q[0], 1'b0);
   assign winner_filled = take_a_q ? filled_a_q[0] : filled_b_q[0];
 
   // Phases are stored inverted, so the difference is taken the other way round.
