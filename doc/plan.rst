@@ -207,6 +207,15 @@ A read whose address register is loaded in cycle 7 or later sees the write, so
 the loop is 7 cycles, one under the limit of 8. A bench assertion in the lane
 checks that no stage reads a position before the previous stage's write to it.
 
+The twiddle lookup runs beside the loop and does not lengthen it, because the
+index follows from the schedule alone. The lane registers the index together
+with the read address in cycle 0. The table registers it again in cycle 1,
+next to its decode, registers the quarter-wave values in cycle 2, and unfolds
+and negates them into its output registers, so that the twiddle meets the read
+data in cycle 3. The capture unit presents its rotation index three cycles
+ahead of the sample in the same way. The decode had shared one cycle with the
+unfold until run signoff-2 missed setup there by 0.642 ns at the slow corner.
+
 Memories and bank mapping
 -------------------------
 
