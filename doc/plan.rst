@@ -209,12 +209,15 @@ checks that no stage reads a position before the previous stage's write to it.
 
 The twiddle lookup runs beside the loop and does not lengthen it, because the
 index follows from the schedule alone. The lane registers the index together
-with the read address in cycle 0. The table registers it again in cycle 1,
-next to its decode, registers the quarter-wave values in cycle 2, and unfolds
-and negates them into its output registers, so that the twiddle meets the read
-data in cycle 3. The capture unit presents its rotation index three cycles
-ahead of the sample in the same way. The decode had shared one cycle with the
+with the read address in cycle 0, and the table registers it again in cycle 1,
+next to its decode. In cycle 2 each quarter of the first quadrant (256
+addresses) is decoded into registers of its own, 120 flops in all. In cycle 3
+the table picks one quarter, unfolds and negates it, and the twiddle meets the
+read data. The capture unit presents its rotation index three cycles ahead of
+the sample in the same way. The whole decode had shared one cycle with the
 unfold until run signoff-2 missed setup there by 0.642 ns at the slow corner.
+With the split, the table's worst setup slack after detailed placement rose
+from +0.321 ns (place-4) to +1.388 ns, with ideal clocks and estimated wires.
 
 Memories and bank mapping
 -------------------------
