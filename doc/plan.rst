@@ -216,8 +216,9 @@ the table picks one quarter, unfolds and negates it, and the twiddle meets the
 read data. The capture unit presents its rotation index three cycles ahead of
 the sample in the same way. The whole decode had shared one cycle with the
 unfold until run signoff-2 missed setup there by 0.642 ns at the slow corner.
-With the split, the table's worst setup slack after detailed placement rose
-from +0.321 ns (place-4) to +1.388 ns, with ideal clocks and estimated wires.
+With the split, a run of the flow through detailed placement on this RTL
+gives the table +1.388 ns of setup slack, against +0.321 ns in place-4, both
+with ideal clocks and estimated wires.
 
 Memories and bank mapping
 -------------------------
