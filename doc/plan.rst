@@ -207,6 +207,19 @@ A read whose address register is loaded in cycle 7 or later sees the write, so
 the loop is 7 cycles, one under the limit of 8. A bench assertion in the lane
 checks that no stage reads a position before the previous stage's write to it.
 
+The twiddle lookup runs beside the loop and does not lengthen it, because the
+index follows from the schedule alone. The lane registers the index together
+with the read address in cycle 0, and the table registers it again in cycle 1,
+next to its decode. In cycle 2 each quarter of the first quadrant (256
+addresses) is decoded into registers of its own, 120 flops in all. In cycle 3
+the table picks one quarter, unfolds and negates it, and the twiddle meets the
+read data. The capture unit presents its rotation index three cycles ahead of
+the sample in the same way. The whole decode had shared one cycle with the
+unfold until run signoff-2 missed setup there by 0.642 ns at the slow corner.
+With the split, a run of the flow through detailed placement on this RTL
+gives the table +1.388 ns of setup slack, against +0.321 ns in place-4, both
+with ideal clocks and estimated wires.
+
 Memories and bank mapping
 -------------------------
 

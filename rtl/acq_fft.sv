@@ -61,10 +61,9 @@ module acq_fft (
   output logic               peak_valid,
   output logic signed [15:0] peak_a_i,
   output logic signed [15:0] peak_a_q,
-  output logic [10:0]        peak_a_phase,
   output logic signed [15:0] peak_b_i,
   output logic signed [15:0] peak_b_q,
-  output logic [10:0]        peak_b_phase,
+  output logic [9:0]         peak_phase,              // of A, B being 1024 above
   output logic               peak_finish,
 
   output logic [3:0]         exponent
@@ -329,22 +328,18 @@ module acq_fft (
   // ACCESS PIPELINE
   entry_t [6:0] entry;
   logic         read;
-  logic [10:0]  twiddle_early;
-  logic         twiddle_early_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry <= '0;
       read <= 1'b0;
-      twiddle_early_request <= 1'b0;
       twiddle_request <= 1'b0;
       work_wr_en0 <= 1'b0;
       work_wr_en1 <= 1'b0;
     end else begin
       entry[0] <= issue_entry;
       read <= issue_butterfly || issue_copy;
-      twiddle_early_request <= issue_butterfly;
-      twiddle_request <= twiddle_early_request;
+      twiddle_request <= issue_butterfly;
 
       entry[1] <= entry[0];
       entry[2] <= entry[1];
@@ -358,9 +353,10 @@ module acq_fft (
     end
   end
 
+  // The table takes three cycles, so the index leaves with the read address
+  // and its values arrive in cycle 3 with the read data.
   always_ff @(posedge clk) begin
-    twiddle_early <= twiddle_next;
-    twiddle_index <= twiddle_early;
+    twiddle_index <= twiddle_next;
   end
 
   assign work_rd_en = read;
@@ -577,10 +573,9 @@ module acq_fft (
   assign peak_valid = written_peak;
   assign peak_a_i = written_a_i;
   assign peak_a_q = written_a_q;
-  assign peak_a_phase = {1'b0, written_phase};
   assign peak_b_i = written_b_i;
   assign peak_b_q = written_b_q;
-  assign peak_b_phase = {1'b1, written_phase};
+  assign peak_phase = written_phase;
 
   // COPY REGISTERS
   logic [31:0] copy_a;
