@@ -87,7 +87,7 @@ floorplan: $(BUILD)/grid/$(DESIGN).odb
 
 # PLACEMENT
 $(BUILD)/global/inputs.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/grid/inputs.sha flow/global_place.tcl flow/constraints.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/grid/inputs.sha flow/global_place.tcl flow/rc.tcl flow/constraints.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/global/$(DESIGN).odb: $(BUILD)/global/inputs.sha
 	$(call timed,global,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/grid/$(DESIGN).odb $(OPENROAD) flow/global_place.tcl)
@@ -105,7 +105,7 @@ $(BUILD)/ties/$(DESIGN).odb: $(BUILD)/ties/inputs.sha
 	$(call timed,ties,$(OPENROAD_PYTHON) flow/share_ties.py $(BUILD)/scan/$(DESIGN).odb $@)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/ties/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/ties/inputs.sha flow/detail_place.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/ties/inputs.sha flow/detail_place.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call timed,place,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/ties/$(DESIGN).odb $(OPENROAD) flow/detail_place.tcl)
@@ -117,7 +117,7 @@ place: $(BUILD)/place/$(DESIGN).odb
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/place/inputs.sha flow/cts.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/place/inputs.sha flow/cts.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(call timed,cts,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/$(DESIGN).odb $(OPENROAD) flow/cts.tcl)
@@ -126,13 +126,13 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 
 # ROUTING
 $(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/cts/inputs.sha flow/global_route.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/cts/inputs.sha flow/global_route.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
 	$(call timed,groute,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/cts/$(DESIGN).odb $(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/shift/inputs.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/groute/inputs.sha flow/shift_hold.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/groute/inputs.sha flow/shift_hold.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/shift/$(DESIGN).odb: $(BUILD)/shift/inputs.sha
 	$(call timed,shift,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/groute/$(DESIGN).odb $(OPENROAD) flow/shift_hold.tcl)
@@ -147,7 +147,7 @@ route: $(BUILD)/route/$(DESIGN).odb
 
 # FINAL VIEWS AND GDS
 $(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/route/inputs.sha flow/final.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/route/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(OPENROAD) flow/final.tcl)

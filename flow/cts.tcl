@@ -10,7 +10,7 @@ foreach lib $fast_libs {
 }
 read_db $::env(INPUT_DB)
 source flow/constraints.tcl
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment

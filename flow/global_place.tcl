@@ -9,7 +9,7 @@ read_db $::env(INPUT_DB)
 # open, so only the names in the SDC are checked here.
 set check_endpoints 0
 source flow/constraints.tcl
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use_place
 
 # ROUTING MODEL

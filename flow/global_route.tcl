@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 # scan_en stays free in the flow, as in the clock tree stage.
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use_place
 set block [ord::get_db_block]
 

@@ -17,7 +17,7 @@ read_db $::env(INPUT_DB)
 set ::env(MODE) shift
 set ::clock_tree_built 1
 source flow/constraints.tcl
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
