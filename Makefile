@@ -38,7 +38,7 @@ define timed
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts route final signoff picture check-floorplan early ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff picture check-floorplan early ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -145,12 +145,21 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/$(DESIGN).odb
 
+# ECO ON EXTRACTED PARASITICS
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/route/inputs.sha flow/eco.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(OPENROAD) flow/eco.tcl)
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+
 # FINAL VIEWS AND GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/route/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/eco/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(OPENROAD) flow/final.tcl)
+	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/$(DESIGN).odb $(OPENROAD) flow/final.tcl)
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(BUILD)/final/$(DESIGN).def $@)
@@ -195,4 +204,4 @@ picture: $(BUILD)/place/$(DESIGN).png
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/slices \
 	    $(BUILD)/grid $(BUILD)/global $(BUILD)/scan $(BUILD)/ties $(BUILD)/place \
-	    $(BUILD)/cts $(BUILD)/groute $(BUILD)/shift $(BUILD)/route $(BUILD)/final
+	    $(BUILD)/cts $(BUILD)/groute $(BUILD)/shift $(BUILD)/route $(BUILD)/eco $(BUILD)/final

@@ -14,25 +14,6 @@ foreach lib $fast_libs {
 read_db $::env(INPUT_DB)
 source flow/rc.tcl
 
-# NET NAMES
-# Two kinds of net name break the written views. buffer_ports leaves the old
-# net under the port's name, and the Verilog writer would join it to the port
-# again, which gives the port two drivers and a loop. A port's net named like
-# the register behind it reads in SPEF as a pin of that register, and its
-# coupling is lost. Both are renamed.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    set name [$net getName]
-    set port [$block findBTerm $name]
-    if {$port ne "NULL" && [$port getNet] ne $net} {
-        $net rename ${name}_inner
-        puts "FINAL net $name renamed ${name}_inner"
-    } elseif {[$block findInst [string map {[ \\[ ] \\]} $name]] ne "NULL"} {
-        $net rename ${name}_net
-        puts "FINAL net $name renamed ${name}_net"
-    }
-}
-
 # VIEWS
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
