@@ -130,3 +130,12 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 6 (NW.b1)
      - 794,872
      - `Second pass to GDS <second-pass.rst>`_
+   * - rc-1
+     - final stage on final-2's route, per-corner extraction
+     - -0.642
+     - -5.546
+     - -0.003
+     - 0
+     - 0
+     - 794,872
+     - `Flow timing against sign-off <rc-corners.rst>`_
