@@ -38,7 +38,7 @@ define timed
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts route final views check-views signoff picture check-floorplan early ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route eco final views check-views signoff picture check-floorplan early ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -95,7 +95,7 @@ $(BUILD)/%/slices.rpt: $(BUILD)/%/$(DESIGN).odb scripts/check_slices.py
 
 # PLACEMENT
 $(BUILD)/global/inputs.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/grid/inputs.sha flow/global_place.tcl flow/constraints.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/grid/inputs.sha flow/global_place.tcl flow/rc.tcl flow/constraints.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/global/$(DESIGN).odb: $(BUILD)/global/inputs.sha
 	$(call timed,global,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/grid/$(DESIGN).odb $(OPENROAD) flow/global_place.tcl)
@@ -113,7 +113,7 @@ $(BUILD)/ties/$(DESIGN).odb: $(BUILD)/ties/inputs.sha
 	$(call timed,ties,$(OPENROAD_PYTHON) flow/share_ties.py $(BUILD)/scan/$(DESIGN).odb $@)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/ties/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/ties/inputs.sha flow/detail_place.tcl flow/keep_slices.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/ties/inputs.sha flow/detail_place.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call timed,place,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/ties/$(DESIGN).odb $(OPENROAD) flow/detail_place.tcl)
@@ -125,7 +125,7 @@ place: $(BUILD)/place/slices.rpt
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/slices.rpt FORCE
-	$(call digest,$(BUILD)/place/inputs.sha flow/cts.tcl flow/keep_slices.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/place/inputs.sha flow/cts.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(call timed,cts,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/$(DESIGN).odb $(OPENROAD) flow/cts.tcl)
@@ -134,13 +134,13 @@ cts: $(BUILD)/cts/slices.rpt
 
 # ROUTING
 $(BUILD)/groute/inputs.sha: $(BUILD)/cts/slices.rpt FORCE
-	$(call digest,$(BUILD)/cts/inputs.sha flow/global_route.tcl flow/keep_slices.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/cts/inputs.sha flow/global_route.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
 	$(call timed,groute,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/cts/$(DESIGN).odb $(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/shift/inputs.sha: $(BUILD)/groute/slices.rpt FORCE
-	$(call digest,$(BUILD)/groute/inputs.sha flow/shift_hold.tcl flow/keep_slices.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+	$(call digest,$(BUILD)/groute/inputs.sha flow/shift_hold.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/shift/$(DESIGN).odb: $(BUILD)/shift/inputs.sha
 	$(call timed,shift,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/groute/$(DESIGN).odb $(OPENROAD) flow/shift_hold.tcl)
@@ -153,12 +153,21 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/slices.rpt
 
+# ECO ON EXTRACTED PARASITICS
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/slices.rpt FORCE
+	$(call digest,$(BUILD)/route/inputs.sha flow/eco.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(OPENROAD) flow/eco.tcl)
+
+eco: $(BUILD)/eco/slices.rpt
+
 # FINAL VIEWS AND GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/route/slices.rpt FORCE
-	$(call digest,$(BUILD)/route/inputs.sha flow/final.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/slices.rpt FORCE
+	$(call digest,$(BUILD)/eco/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(OPENROAD) flow/final.tcl)
+	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/$(DESIGN).odb $(OPENROAD) flow/final.tcl)
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(BUILD)/final/$(DESIGN).def $@)
@@ -255,4 +264,4 @@ picture: $(BUILD)/place/$(DESIGN).png
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/slices \
 	    $(BUILD)/grid $(BUILD)/global $(BUILD)/scan $(BUILD)/ties $(BUILD)/place \
-	    $(BUILD)/cts $(BUILD)/groute $(BUILD)/shift $(BUILD)/route $(BUILD)/final
+	    $(BUILD)/cts $(BUILD)/groute $(BUILD)/shift $(BUILD)/route $(BUILD)/eco $(BUILD)/final
