@@ -72,7 +72,11 @@ set routed_pins [net_pins]
 
 # SLICE REGISTERS
 # The pin registers of every SRAM and their nets are marked dont_touch and
-# held in place, so that no repair buffers, sizes or moves them.
+# held in place, so that no repair buffers, sizes or moves them. The script
+# may split far loads onto new nets, so incremental global routing starts
+# ahead of it, and those nets get global routes too.
+remove_fillers
+global_route -start_incremental
 source flow/keep_slices.tcl
 
 # FIGURES
@@ -104,8 +108,6 @@ eco_figures before
 set eco_margin 10
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
-remove_fillers
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
@@ -202,7 +204,7 @@ check_antennas -report_file $out_dir/antenna.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
     error "unrouted nets remain"
 }
 

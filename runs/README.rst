@@ -139,3 +139,12 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - 794,872
      - `Flow timing against sign-off <rc-corners.rst>`_
+   * - eco-1
+     - ECO on final-2's route, stopped at the routed check
+     - -0.642 before
+     - -5.546 before
+     - -0.003 before
+     - not run
+     - 0
+     - not written
+     - `ECO stage on extracted parasitics <eco-1.rst>`_

@@ -143,9 +143,52 @@ Every figure lies within 6 ps and the capacitance is equal. The fast hold
 reads 4 ps worse in the flow, so a repair in the flow that meets hold there
 also meets it at sign-off. The final stage took about 4 minutes.
 
+Estimates on the same layout
+----------------------------
+
+We also read the global-route estimates on final-2's routed database, whose
+guides are kept, with the platform's setRC.tcl and with flow/rc.tcl, and
+compared them with rc-1's extraction of the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics on final-2's route
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - setup, fast (ns)
+     - hold, fast (ns)
+     - ``_63819_/Y`` load, slow (fF)
+   * - estimates, setRC.tcl
+     - -0.209
+     - +0.407
+     - +1.857
+     - +0.176
+     - 180
+   * - estimates, flow/rc.tcl
+     - -0.607
+     - +0.447
+     - +1.909
+     - +0.146
+     - 200
+   * - extracted, rc-1
+     - -0.642
+     - +0.101
+     - +1.963
+     - -0.003
+     - 307
+
+Setup at the slow corner now lies 35 ps from the extraction, against 433 ps
+before (groute-2 read the same -0.209 ns). Hold and long nets do not
+correlate. The estimates give the 1,200 um net of ``_63819_`` two thirds of
+its extracted load, and read hold 150 to 350 ps better than the extraction.
+So the ECO stage, and not the estimates, has to settle hold and the
+capacitance limit.
+
 Not checked
 -----------
 
 * Mode shift was not compared. The final stage times mode func only.
-* The wire estimates before extraction were not compared with the
-  extraction on the same layout in this run.
+* Why hold reads so much better on estimates was not traced. The clock
+  nets' estimates and the reference register picked by the SDC are the first
+  suspects.
