@@ -71,12 +71,16 @@ The stage then stopped at its own check, before it wrote the database::
     Error: eco.tcl, 189 unrouted nets remain
     rc=1 eco took 3570 s
 
-So eco-1 gives no figures after the ECO. The likely cause is the 23 nets that
-keep_slices made when it split far loads. It ran before
+So eco-1 gives no figures after the ECO. Part of the cause is the 23 nets
+that keep_slices made when it split far loads. It ran before
 ``global_route -start_incremental``, so the global router never saw those nets,
-and the detailed router routes no net without a global route. The stage now
-starts incremental global routing before it sources keep_slices, and names
-the unrouted nets if any remain. This was not run again.
+and the detailed router routes no net without a guide. We checked this on the
+route database alone: with keep_slices before the start of incremental global
+routing, none of the 23 split nets had a guide afterwards, and with it after
+the start, all 23 had. The stage now takes the second order, and names the
+unrouted nets if any remain. The other 166 unrouted nets were not identified,
+because the stage stops before it writes the database. Every signal net of
+final-2's route has a guide, and the stage has not been run again.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +103,7 @@ Open
 
 * Figures after the ECO (setup, hold, capacitance and slew at both corners
   from the stage's own extraction) need a run that passes the routed check.
+  166 of the 189 unrouted nets of eco-1 are not explained.
 * The retry on the nets that DRT-1010 or DRT-1231 name has not run.
 * The DRT-1010 wires sit in final-2's route database itself, so every ECO on
   it meets them. Why the router writes wires that it can't read back was not
