@@ -36,7 +36,7 @@ foreach net [$block getNets] {
     if {$port ne "NULL" && [$port getNet] ne $net} {
         $net rename ${name}_inner
         puts "ECO net $name renamed ${name}_inner"
-    } elseif {[$block findInst [string map {[ \\[ ] \\]} $name]] ne "NULL"} {
+    } elseif {[$block findInst $name] ne "NULL" || [$block findInst [string map {[ \\[ ] \\]} $name]] ne "NULL"} {
         $net rename ${name}_net
         puts "ECO net $name renamed ${name}_net"
     }
@@ -110,7 +110,7 @@ set eco_setup_margin 0.02
 set eco_hold_margin 0.03
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_case_analysis 0 [get_ports scan_en]
 
@@ -181,7 +181,9 @@ proc remove_wires {names} {
     }
     return $removed
 }
-if {[catch {tee -variable route_messages {detailed_route {*}$route_options}} message]} {
+# tee runs its command as a list in its own scope, so the options are
+# substituted here.
+if {[catch {tee -variable route_messages [list detailed_route {*}$route_options]} message]} {
     set stopped [dict create]
     foreach {line name} [regexp -all -inline -line {\[ERROR DRT-(?:1010|1231)\].* net (\S+)$} $route_messages] {
         dict set stopped $name 1
