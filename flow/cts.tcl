@@ -116,16 +116,20 @@ dict for {macro pins} $clocked {
 global_connect
 
 # CLOCK TREE
+# Long nets are buffered inside the builder, ahead of its latency balancing,
+# which then counts the new buffers.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
-    -balance_levels -apply_ndr none
+    -repair_clock_nets -apply_ndr none
 
 # LONG CLOCK WIRES
-# A few registers at the west edge hang on a trunk net of about 1,000 um,
-# whose slew exceeds the clock limit at the typical corner. The SRAM pins are
-# not hung yet, so no buffer lands between them and their leaf.
+# A few leaves still hang 1.0 to 1.3 mm from their branch point, with a clock
+# pin slew up to 1.5 ns at global route. Only nets over clock_wire_length are
+# split here, since a buffer added after the balancing makes its leaves late.
+# The SRAM pins are not hung yet, so no buffer lands between them and their
+# leaf.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_wire_length

@@ -127,7 +127,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 50
 set clock_buffer_distance 200
-set clock_wire_length 300
+# Clock nets of 300 to 600 um are left whole. Split after the tree builder's
+# balancing, they spread the register arrivals over 1.5 ns at the slow corner.
+set clock_wire_length 600
 set move_clock_gates 1
 set wrapper_subtrees 1
 set wrapper_root_buffer sg13g2_buf_8
