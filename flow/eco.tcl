@@ -160,6 +160,30 @@ dict for {name pins} [net_pins] {
 puts "ECO [dict size $changed_insts] cells added, resized or moved, wires of $touched nets removed"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
+# WIRES AT MACRO PINS AND PORTS
+# The router leaves short diagonal jogs on some nets at the SRAM pin edges and
+# at the ports, and refuses to read them back (DRT-1010). In the integrated
+# run they were on 70 such nets, reported a few dozen at a time, so the wires
+# of every net on a macro pin or a port are removed and routed again on their
+# guides.
+set edge_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set at_edge [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set at_edge 1
+        }
+    }
+    if {$at_edge} {
+        odb::dbWire_destroy [$net getWire]
+        incr edge_nets
+    }
+}
+puts "ECO wires of $edge_nets nets at macro pins and ports removed"
+
 # DETAILED ROUTE
 # The router can stop on wires of untouched nets that it wrote itself:
 # DRT-1010 (a non-orthogonal wire, seen at the SRAM pins of final-2) or
