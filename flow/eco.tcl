@@ -114,6 +114,13 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# Repair left one kept register placed instead of locked in the integrated
+# run (u_lane0.u_work1.rd_addr_q[5]), at its own place, so the marks are set
+# again before legalization.
+foreach inst [dict keys $kept_insts] {
+    $inst setPlacementStatus LOCKED
+}
+
 # LEGALIZATION
 # Cells that kept their master are locked, so that only new and resized cells
 # move.
