@@ -167,69 +167,30 @@ dict for {name pins} [net_pins] {
 puts "ECO [dict size $changed_insts] cells added, resized or moved, wires of $touched nets removed"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
-# WIRES AT MACRO PINS AND PORTS
-# The router leaves short diagonal jogs on some nets at the SRAM pin edges and
-# at the ports, and refuses to read them back (DRT-1010). In the integrated
-# run they were on 70 such nets, reported a few dozen at a time, so the wires
-# of every net on a macro pin or a port are removed and routed again on their
-# guides.
-set edge_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set at_edge [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set at_edge 1
-        }
-    }
-    if {$at_edge} {
-        odb::dbWire_destroy [$net getWire]
-        incr edge_nets
-    }
-}
-puts "ECO wires of $edge_nets nets at macro pins and ports removed"
-
 # DETAILED ROUTE
-# The router can stop on wires of untouched nets that it wrote itself:
-# DRT-1010 (a non-orthogonal wire, seen at the SRAM pins of final-2) or
-# DRT-1231 (a pin without an access point). The wires of the nets it names are
-# removed and it runs again. If it stops once more, or names no net, every
-# signal wire is removed and the block is routed again on its guides.
-set route_options [list -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1]
-proc remove_wires {names} {
-    global block
+# The router could not take the routed block back incrementally. It stopped
+# on short diagonal jogs of its own at the SRAM pin edges and ports (DRT-1010,
+# 70 nets in the integrated run), and once those nets were cleared it routed
+# every net again over the old wires, with 462,000 violations in its first
+# pass. Every signal wire is therefore removed and the block is routed again
+# on its guides, which took about 35 minutes on 6 threads. A repair that
+# changed nothing leaves the routing as it is.
+if {[dict size $changed_insts]} {
     set removed 0
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-            continue
-        }
-        if {$names eq "all" || [dict exists $names [$net getName]]} {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr removed
         }
     }
-    return $removed
-}
-# tee runs its command as a list in its own scope, so the options are
-# substituted here.
-if {[catch {tee -variable route_messages [list detailed_route {*}$route_options]} message]} {
-    set stopped [dict create]
-    foreach {line name} [regexp -all -inline -line {\[ERROR DRT-(?:1010|1231)\].* net (\S+)$} $route_messages] {
-        dict set stopped $name 1
-    }
-    puts "ECO detailed route stopped ($message), wires of [remove_wires $stopped] nets removed"
-    if {![dict size $stopped] || [catch {detailed_route {*}$route_options} message]} {
-        puts "ECO detailed route stopped again ($message), wires of [remove_wires all] nets removed"
-        detailed_route {*}$route_options
-    }
+    puts "ECO wires of $removed nets removed, the block is routed again"
+    detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
 }
 
 # ANTENNAS
 for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $out_dir/antenna.rpt]} {incr round} {
     repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
-    detailed_route {*}$route_options
+    detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
 }
 check_antennas -report_file $out_dir/antenna.rpt
 

@@ -148,3 +148,102 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - not written
      - `ECO stage on extracted parasitics <eco-1.rst>`_
+   * - place-5
+     - detailed placement, wells kept clear of the macros
+     - +0.185
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 648,910
+     - `Macro rows and wells, in the plan <../doc/plan.rst>`_
+   * - cts-3
+     - clock tree
+     - +0.134
+     - 0.000
+     - +0.185
+     - not run
+     - not run
+     - 795,140
+     - `Macro rows and wells, in the plan <../doc/plan.rst>`_
+   * - groute-3
+     - global route
+     - +0.013
+     - 0.000
+     - +0.154
+     - 0
+     - not run
+     - 803,112
+     - `Macro rows and wells, in the plan <../doc/plan.rst>`_
+   * - place-s
+     - detailed placement, slice registers kept
+     - +0.261
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 648,193
+     - `Tree, slices and hold <tree-and-hold.rst>`_
+   * - cts-s15
+     - clock tree, subtree per wrapper, hold margin 0.15 ns
+     - +0.014
+     - 0.000
+     - +0.128
+     - not run
+     - not run
+     - 745,999
+     - `Tree, slices and hold <tree-and-hold.rst>`_
+   * - groute-s15
+     - global route
+     - -0.166
+     - -0.197
+     - +0.089
+     - 0
+     - not run
+     - 752,604
+     - `Tree, slices and hold <tree-and-hold.rst>`_
+   * - place-6
+     - detailed placement, all changes merged
+     - +0.103
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 678,778
+     - `Closure run <closure-1.rst>`_
+   * - cts-m
+     - clock tree
+     - +0.028
+     - 0.000
+     - +0.139
+     - not run
+     - not run
+     - 776,078
+     - `Clock arrival spread <clock-skew.rst>`_
+   * - groute-m
+     - global route
+     - -0.450
+     - -0.523
+     - +0.075
+     - 0
+     - not run
+     - 784,163
+     - `Clock arrival spread <clock-skew.rst>`_
+   * - cts-b4
+     - clock tree, builder repairs long nets before balancing
+     - +0.066
+     - 0.000
+     - +0.133
+     - not run
+     - not run
+     - 772,030
+     - `Clock arrival spread <clock-skew.rst>`_
+   * - groute-b4
+     - global route
+     - 0.000
+     - 0.000
+     - +0.122
+     - 0
+     - not run
+     - 780,295
+     - `Clock arrival spread <clock-skew.rst>`_
