@@ -559,4 +559,10 @@ scan flops of run place-2 at 54% utilization and 1.6:1:
    * - die
      - 2,678.40 x 1,685.88 um (4,515,461 um2)
 
-The die area joins the sign-off configuration as a goal on ``die_area_um2``.
+The die area is a goal on ``die_area_um2`` in the specification's limits.
+
+Two RTL changes followed the freeze, each with its reason from signoff-2. The
+twiddle table decodes each quarter of the quadrant into its own registers
+(setup missed by 0.642 ns in the decode), and the peak lists are packed
+vectors without the constant phase bit (172 register names unmatched in the
+rtl check). Neither changes the outline, the ports or the cycle counts.

@@ -1,0 +1,122 @@
+Closure run
+===========
+
+This run takes the changes that followed signoff-2 through the whole flow
+together. They are, by cause:
+
+* The flow estimated and extracted at nominal RC, where sign-off extracts the
+  slow corner at maximum and the fast one at minimum RC. flow/rc.tcl now sets
+  the wire estimates of each corner as sign-off's extraction scales them, and
+  the final and ECO stages extract one SPEF per corner (run rc-1, within 6 ps
+  of signoff-2 on final-2, `Flow timing against sign-off <rc-corners.rst>`_).
+* The twiddle table decode missed setup by 0.642 ns. The RTL now decodes each
+  quarter of the quadrant into registers of its own, a cycle ahead of the
+  unfold, so the table takes three cycles beside the butterfly loop, which
+  stays at 7 cycles.
+* The peak lists left 172 register names unmatched in the rtl check. They are
+  packed vectors now, and the constant phase bit of each stream is no longer
+  stored.
+* Repair at global routing moved slice registers and put far loads on their
+  nets. flow/keep_slices.tcl marks them in every stage from placement on, and
+  scripts/check_slices.py stops the flow after every stage where it fails
+  (`Tree, slices and hold <tree-and-hold.rst>`_).
+* Each SRAM wrapper gets its own clock subtree, the scan chains stay within
+  one clock branch, and the hold margin is 0.15 ns instead of 0.2 ns.
+* The 2P banks' pin edges keep 2.415 um to the first row, which clears NW.b1
+  (plan, Macro rows and wells).
+* Sign-off feeds the grid at the chip's TopMetal2 crossings (interface note,
+  section Supply).
+
+All stages ran on 8 threads unless noted. The first pass (place-6, cts-m,
+groute-m) showed that the clock tree spread the register arrivals by 1.5 ns,
+and the second pass (cts-b4 on) took the tree stage from
+`Clock arrival spread <clock-skew.rst>`_, on the placement of place-6.
+
+First pass
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold, fast (ns)
+     - Cells
+     - Time (s)
+   * - place-6
+     - +0.103
+     - 0.000
+     - not timed
+     - 45,188
+     - 104
+   * - cts-m
+     - +0.028
+     - 0.000
+     - +0.139
+     - 49,465
+     - 170
+   * - groute-m
+     - -0.450
+     - -0.523
+     - +0.075
+     - 50,489
+     - 513
+   * - route-m
+     - not timed
+     - not timed
+     - not timed
+     - 
+     - 2,781
+   * - eco-2, extracted, before repair
+     - -0.848
+     - -3.342
+     - +0.069
+     - 
+     - 
+   * - eco-2, extracted, after repair and rerouting
+     - -0.481
+     - -0.673
+     - +0.080
+     - 
+     - 3,189
+
+Only the twiddle decode failed at global route and after the ECO. Every
+other path group kept 0.265 ns or more in eco-2::
+
+    twiddle table                   155    -0.481  u_twiddle.part_cos_q[36]/D
+    channel manager out              66     0.265  cm_res_data[38]
+    channel manager in               34     0.328  cm_res_data[8]/D
+
+The decode starts in the spine, where ``u_twiddle.index_q`` is clocked up to
+0.9 ns after the ``part_*`` registers in the control band that capture it.
+That spread comes from the clock tree and is described in
+`Clock arrival spread <clock-skew.rst>`_. The placement also stretches the
+decode over 450 um north to south and 800 um east to west.
+
+The ECO stage met three faults of the router and of its own script:
+
+* ``tee`` runs its command as a list in its own scope, so the route options
+  written inside braces were never substituted, and the stage fell straight
+  through to its fallback. Fixed.
+* The router refused to read its own wires back on 70 nets at the SRAM pin
+  edges and the ports (``DRT-1010 Unsupported non-orthogonal wire``), a few
+  dozen at a time. With those nets cleared it routed every net again over the
+  old wires, with 462,000 violations in the first pass, and was stopped. The
+  stage now removes every signal wire after a repair and routes the block
+  again on its guides.
+* Repair left ``u_lane0.u_work1.rd_addr_q[5]`` placed instead of locked, at
+  its own place, and the slice gate stopped the flow::
+
+      FAIL  u_lane0.u_work1: ... 85 of 86 pin registers fixed ...: u_lane0.u_work1.rd_addr_q[5] is not fixed
+
+  The stage now locks the kept registers again after repair.
+
+The repair itself brought the slow setup from -0.848 to +0.042 ns on the
+repairer's view (11 cells sized up), but the full reroute moved the long
+decode nets and gave back -0.481 ns.
+
+Second pass
+-----------
+
+To be completed from the run.
