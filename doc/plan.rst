@@ -360,6 +360,44 @@ about 45,000 cells as placed, hold cells included, as the planned size. The
 specification's limits set 66,000 cells as the planned size for the
 synthesis size check, so that check is not at risk.
 
+The routed layout final-4 holds 50,369 standard cells without fill, 12% over
+the planned 45,000, in 780,785 um2 (58.0% of the core with the macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - logic
+     - 29,567
+     - 290,046
+   * - flops
+     - 4,801
+     - 304,934
+   * - clock gates
+     - 6
+     - 185
+   * - tie cells
+     - 1,216
+     - 8,825
+   * - buffers (clock tree, repair, ports)
+     - 7,664
+     - 119,438
+   * - inverters
+     - 4,644
+     - 26,641
+   * - hold delay cells
+     - 1,586
+     - 25,899
+   * - antenna diodes
+     - 885
+     - 4,817
+
+The count over the plan lies mostly in the buffers. The tree stage adds 2,222
+of them (run cts-b4, against place-6), for the clock tree with a leaf for at
+most eight flops under the kit's fanout limit and for the repair after it.
+
 .. list-table::
    :header-rows: 1
 

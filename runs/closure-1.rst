@@ -119,4 +119,85 @@ decode nets and gave back -0.481 ns.
 Second pass
 -----------
 
-To be completed from the run.
+The tree builder now repairs long clock nets before it balances the tree, and
+the repair after the tree splits only nets over 600 um. The stages from cts-b4
+on ran on the placement of place-6, the tree and routing stages on 6 threads
+and the ECO and final stages on 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold, fast (ns)
+     - Cells
+     - Time (s)
+   * - cts-b4
+     - +0.066
+     - 0.000
+     - +0.133
+     - 49,263
+     - 202
+   * - groute-b4
+     - 0.000
+     - 0.000
+     - +0.122
+     - 50,297
+     - 528
+   * - route-4, with two antenna rounds
+     - not timed
+     - not timed
+     - not timed
+     - 
+     - about 3,030
+   * - eco-3, extracted, before repair
+     - -0.477
+     - -2.182
+     - +0.072
+     - 
+     - 
+   * - eco-3, extracted, after repair and rerouting
+     - -0.320
+     - -0.632
+     - +0.077
+     - 50,369
+     - 2,637
+   * - final-4
+     - -0.320
+     - -0.632
+     - +0.077
+     - 50,369
+     - 149
+
+Again only the twiddle decode misses, now by 0.320 ns. The repair sized up
+8 cells and brought it to +0.042 ns on the repairer's view, and rerouting the
+block gave back 0.36 ns. The slowest other groups of final-4 are::
+
+    twiddle table                   155    -0.320  u_twiddle.part_cos_q[19]/D
+    channel manager in               34     0.216  cm_req_ready$_DFF_PN0_/D
+    sequencer                       297     0.248  u_seq.request_width_q[0]/D
+
+The project's own checks pass on final-4:
+
+* ``scripts/check_slices.py``: every pin register fixed in its slice, longest
+  data net 74.3 um.
+* ``scripts/clock_report.py``: every SRAM clock pin within 23 ps of its pin
+  registers at slow and fast (against 150 ps).
+* ``scripts/check_floorplan.py``: row NWell to macro NWell at least 1.800 um
+  at every macro edge.
+* ``scripts/scan_shift.py``: seven chains of 682 or 683 flops on clk_acq and
+  one of 23 on hclk shift intact.
+* ``scripts/four_state.sh``: no output unknown after reset.
+
+What is left
+------------
+
+The decode path starts at ``u_twiddle.index_q`` in the spine and ends at the
+``part_*`` registers in the control band, about 450 um south, and every
+rerouting of the block moves it by some tenths of a nanosecond. The next step
+is to keep the table together in placement, with a region found by query from
+its named registers, and to clock the index registers from the same branch as
+the ``part_*`` registers. The ECO should route only what it changes; the
+router's refusal to read back its own jogs at the SRAM pins has to be cleared
+first.
