@@ -9,10 +9,12 @@ pins, the SPEF of each corner, the SDC of each mode and the GDS.
 ``views/README.rst`` says how each is made. This note is for the engineer who
 places the macro on the chip.
 
-Every figure here comes from final-2, the last complete layout, through its
-views (run views-1) or its sign-off run (signoff-2), as named. The closure run
-replaces final-2, and every figure marked *to be filled* must then be taken
-from its views and its sign-off run.
+Every figure here comes from final-4, the routed database of the closure run,
+through its views (tested in run views-2), the flow's own extraction at the
+final stage or the project's own checks, as named. The one exception is the
+static drop under Supply, which was measured on final-2 with the same grid.
+final-4 is not signed off. Its whole sign-off run, signoff-3, had not finished
+when these figures were taken, so no sign-off figure of final-4 is given here.
 
 Outline and pins
 ----------------
@@ -33,7 +35,7 @@ TopMetal2 is left to the chip.
    * - west
      - Metal3
      - ``smp_valid``, ``smp_data[3:0]``
-     - 171.36 to 322.56 from the south corner
+     - 170.94 to 322.14 from the south corner
    * - east
      - Metal3
      - ``cm_req_valid``, ``cm_req_ready``, ``cm_req_data[31:0]``, ``cm_res_valid``, ``cm_res_ready``, ``cm_res_data[63:0]``
@@ -82,35 +84,31 @@ its registers, which sign-off measures.
    * - Clock
      - Corner
      - Insertion in the view, earliest to latest register (rise)
-     - Mean arrival at the registers
    * - ``clk_acq``
      - slow_1p08V_125C
-     - 3.302 to 4.352 ns
-     - 3.784 ns
+     - 2.504 to 3.497 ns
    * - ``clk_acq``
      - fast_1p32V_m40C
-     - 1.444 to 1.877 ns
-     - 1.619 ns
+     - 1.128 to 1.598 ns
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.344 to 0.356 ns
-     - 0.437 ns
+     - 0.229 to 0.245 ns
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.155 to 0.160 ns
-     - 0.183 ns
+     - 0.108 to 0.115 ns
 
-The insertion comes from the views of final-2 (nominal, from a sharp edge at
-the clock pin). The mean arrival comes from signoff-2 and is later, because it
-is derated and counts from the sg13g2_buf_4 that the block's SDC puts on every
-input, the clocks included. Both are *to be filled* from the closure run.
+The insertion is that of the views of final-4 (views-2), nominal and from a
+sharp edge at the clock pin. The mean arrival at the registers is measured by
+sign-off. It is later than the insertion of the view, because sign-off derates
+the tree and counts from the sg13g2_buf_4 that the block's SDC puts on every
+input, the clocks included.
 
 The chip must balance the registers that talk to the block against this
-insertion. Its ``clk_acq`` tree must reach the macro's clock pin about 3.8 ns
-(slow) or 1.6 ns (fast) before it reaches those registers. The ratio between
-the corners (2.3) will differ from that of the chip's own tree, so the balance
-can be exact at one corner only, and the rest appears as skew at the sample
-and channel-manager ports. The ``hclk`` insertion is small.
+insertion. Its ``clk_acq`` tree must reach the macro's clock pin earlier than
+those registers by 2.5 to 3.5 ns at slow, or 1.1 to 1.6 ns at fast. The ratio
+between the corners (about 2.2) will differ from that of the chip's own tree,
+so the balance can be exact at one corner only, and the rest appears as skew
+at the sample and channel-manager ports. The ``hclk`` insertion is small.
 
 Port budgets
 ------------
@@ -153,8 +151,8 @@ block's timing by sg13g2_buf_4 and loaded with 20 fF. The chip's drivers must
 be at least that strong and its loads no larger.
 
 Seen from the chip, at the macro's pins and against the clock at the macro's
-clock pin, the views of final-2 give these worst figures. A negative setup
-time is caused by the clock insertion.
+clock pin, the views of final-4 (views-2) give these worst figures. A
+negative setup time is caused by the clock insertion.
 
 .. list-table::
    :header-rows: 1
@@ -166,36 +164,34 @@ time is caused by the clock insertion.
      - Clock to output at 20 fF
    * - sample
      - slow
-     - -2.349 ns
-     - 2.501 ns
+     - -1.043 ns
+     - 1.229 ns
      -
    * - sample
      - fast
-     - -1.103 ns
-     - 1.149 ns
+     - -0.606 ns
+     - 0.648 ns
      -
    * - channel manager
      - slow
-     - -1.382 ns
-     - 2.556 ns
-     - 4.262 to 5.136 ns
+     - -0.544 ns
+     - 1.915 ns
+     - 3.267 to 4.136 ns
    * - channel manager
      - fast
-     - -0.721 ns
-     - 1.173 ns
-     - 1.874 to 2.193 ns
+     - -0.352 ns
+     - 0.897 ns
+     - 1.465 to 1.790 ns
    * - AHB-Lite
      - slow
-     - 2.368 ns
-     - -0.315 ns
-     - 1.211 to 2.766 ns
+     - 1.963 ns
+     - -0.296 ns
+     - 1.080 to 2.878 ns
    * - AHB-Lite
      - fast
-     - 0.994 ns
+     - 0.743 ns
      - -0.107 ns
-     - 0.485 to 1.045 ns
-
-These are *to be filled* from the closure run's views.
+     - 0.434 to 1.068 ns
 
 Using the timing views
 ----------------------
@@ -209,17 +205,20 @@ them:
   chip's 5% derates, the macro's clock insertion and clock-to-output arcs
   derate like the block's own cells, and the outputs then agree with the
   block's flat timing within 1.5 ps. The setup and hold arcs of the inputs do
-  not derate, and their slack from the view was up to 294.4 ps (slow) and
-  126.1 ps (fast) better than the block's flat timing.
+  not derate, and their slack from the view is up to 261.3 ps (slow) and
+  117.1 ps (fast) better than the block's flat timing (views-2).
 * An arc holds one delay, the longest. ``hrdata`` is driven through the AHB
   read multiplexer, whose shortest path is much shorter, so its hold slack
-  from the view was up to 884.6 ps (slow) and 295.7 ps (fast) too high.
+  from the view is up to 1,036.1 ps (slow) and 344.3 ps (fast) too high
+  (views-2).
 
 The chip can use the views to place, build its tree and close timing, but it
 must keep those margins at the block's inputs and at ``hrdata`` hold, or time
 the block flat from ``acq.v.gz`` and the SPEF of each corner. Sign-off of the
-chip must time the block flat. All other port checks agreed with flat timing
-within 1.5 ps at both corners (views-1, ``scripts/check_views.py``).
+chip must time the block flat. In views-2 (``scripts/check_views.py`` on
+final-4) the 267 nominal port checks other than ``hrdata`` hold agreed with
+flat timing within 1.4 ps, and the 158 derated output checks within 1.5 ps, at
+both corners.
 
 The SDC of each mode (``acq.func.sdc``, ``acq.shift.sdc``) is the block's own,
 with its port delays referred to the register nearest the mean clock arrival.
@@ -264,10 +263,11 @@ Supply
 running north-south at a pitch of 75.6 um per net. The block has no pin on
 TopMetal2 and no shape there. The chip grid that the block assumes, the
 crossings through which it is fed and its static drop with that feed are given
-in the interface note, section Supply. On final-2 the drop was 0.062% on
-``VDD`` and 0.068% on ``VSS`` at 69.6 mW (run ir-feed), against 3% per rail,
-and is *to be filled* from the closure run. The chip's own drop from its pads
-to the crossings adds to the block's and must fit in the chip's share of the
+in the interface note, section Supply. The drop was measured on final-2,
+which has the same grid as final-4, at 0.062% on ``VDD`` and 0.068% on
+``VSS`` at 69.6 mW (run ir-feed), against 3% per rail. The drop of final-4
+with that feed is measured by sign-off. The chip's own drop from its pads to
+the crossings adds to the block's and must fit in the chip's share of the
 3%.
 
 Scan
@@ -284,13 +284,13 @@ the first stage of a synchronizer.
 
    * - Chains
      - Clock
-     - Flops a chain (final-2)
+     - Flops a chain (final-4)
    * - 0, 2, 4
      - ``clk_acq``
-     - 672
+     - 682
    * - 1, 3, 5, 6
      - ``clk_acq``
-     - 673
+     - 683
    * - 7
      - ``hclk``
      - 23
@@ -313,10 +313,11 @@ the first stage of a synchronizer.
 
 Both pins are static in each mode. ``scan_en`` at 1 selects the scan input of
 every flop and opens every clock gate. Capture (``scan_en`` 0 with
-``test_mode`` 1) is not timed. On final-2 every chain shifted intact in
-simulation (``scripts/scan_shift.py``), and shift met setup by 8.355 ns at slow
-(signoff-2). In mode func the scan ports are constant or unread, and the
-block's SDC gives them half a period.
+``test_mode`` 1) is not timed. On final-4 all 4,801 flops are on a chain and
+every chain shifted intact in simulation (``scripts/scan_shift.py``). Timing
+in mode shift is checked by sign-off and is not given here. In mode func the
+scan ports are constant or unread, and the block's SDC gives them half a
+period.
 
 SRAM pins
 ---------
@@ -352,8 +353,9 @@ nets.
 Known limits and open items
 ---------------------------
 
-The block is not signed off. Each item below is listed with the run that
-shows it, and the sign-off misses stand in ``signoff/pending``.
+The block is not signed off. The current list of sign-off misses stands in
+``signoff/pending``. The items below are known for final-4 now, each with the
+run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -361,42 +363,27 @@ shows it, and the sign-off misses stand in ``signoff/pending``.
    * - Item
      - Figure
      - Run
-   * - setup in the twiddle table decode, inside the block
-     - -0.642 ns, 13 endpoints, at slow
-     - signoff-2
-   * - one inverter over its capacitance limit
-     - 306.9 fF against 300
-     - signoff-2
-   * - NW.b1 under the pin edge of each north SRAM, which the chip's DRC will show too
-     - 6 markers
-     - signoff-2
-   * - register names unmatched in the check against the RTL
-     - 172 of 4,638
-     - signoff-2
-   * - SRAM clock pins against their pin registers
-     - 8 of 16 macro and corner pairs over 150 ps
-     - final-2 (``scripts/clock_report.py``)
-   * - slice registers no longer fixed after repair at global routing
-     - some ``u_code`` and ``u_lane0`` pin registers
-     - final-2 (``scripts/check_slices.py``)
-   * - hold at ``scan_in[1]`` in mode func, a port path
-     - +0.001 ns at fast
-     - signoff-2
+   * - setup in the twiddle table decode, inside the block (path group 'twiddle table', worst endpoint ``u_twiddle.part_cos_q[19]/D``)
+     - -0.320 ns at slow, TNS -0.632 ns
+     - final-4, the flow's own extraction
+   * - hold inside the block, worst at fast
+     - +0.076 ns
+     - final-4, the flow's own extraction
    * - input setup and hold arcs of the Liberty views carry no derate
-     - up to 294.4 ps (slow) and 126.1 ps (fast) optimistic
-     - views-1
+     - up to 261.3 ps (slow) and 117.1 ps (fast) optimistic
+     - views-2
    * - ``hrdata`` hold from the Liberty views
-     - up to 884.6 ps (slow) and 295.7 ps (fast) optimistic
-     - views-1
+     - up to 1,036.1 ps (slow) and 344.3 ps (fast) optimistic
+     - views-2
    * - the LEF has no antenna figures, so the chip must protect the nets it joins to the block's pins itself
      - none given
-     - views-1
-   * - the sign-off run's record file has not been written
-     - none
-     - signoff-2
+     - views-2
+   * - the whole sign-off run on final-4, with the mean clock arrival, the static drop with the chip's feed and timing in mode shift
+     - not finished
+     - signoff-3
 
-To be filled from the closure run: the insertion and mean arrival of each
-clock, the port figures of both views, the deviation of the views from flat
-timing and their sizes (``make views`` and ``make check-views``), the scan
-chain lengths, the static drop with the chip's feed, and every item of the
-list above that the run closes or changes.
+The project's own checks pass on final-4. ``scripts/clock_report.py`` puts
+every SRAM clock pin within 23 ps of its pin registers at slow and fast,
+``scripts/check_slices.py`` finds every SRAM pin register fixed, and
+``scripts/check_floorplan.py``, ``scripts/scan_shift.py`` and
+``scripts/four_state.sh`` pass.
