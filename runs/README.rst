@@ -247,3 +247,48 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - not run
      - 780,295
      - `Clock arrival spread <clock-skew.rst>`_
+   * - route-m
+     - detailed route with antenna rounds
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not recorded
+     - `Closure run <closure-1.rst>`_
+   * - eco-2
+     - ECO on route-m, stopped at the slice gate
+     - -0.481
+     - -0.673
+     - +0.080
+     - not run
+     - 0
+     - not recorded
+     - `Closure run <closure-1.rst>`_
+   * - route-4
+     - detailed route of groute-b4
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not recorded
+     - `Closure run <closure-1.rst>`_
+   * - final-4
+     - GDS, after ECO eco-3
+     - -0.320
+     - -0.632
+     - +0.076
+     - 0
+     - 0
+     - 780,785
+     - `Closure run <closure-1.rst>`_
+   * - signoff-3
+     - sign-off run on final-4
+     - -0.320
+     - -0.632
+     - +0.075
+     - 0
+     - 0
+     - 780,785
+     - `Closure run <closure-1.rst>`_

@@ -66,19 +66,19 @@ First pass
      - not timed
      - not timed
      - not timed
-     - 
+     - not recorded
      - 2,781
    * - eco-2, extracted, before repair
      - -0.848
      - -3.342
      - +0.069
-     - 
+     - not recorded
      - 
    * - eco-2, extracted, after repair and rerouting
      - -0.481
      - -0.673
      - +0.080
-     - 
+     - not recorded
      - 3,189
 
 Only the twiddle decode failed at global route and after the ECO. Every
@@ -149,13 +149,13 @@ and the ECO and final stages on 8.
      - not timed
      - not timed
      - not timed
-     - 
+     - not recorded
      - about 3,030
    * - eco-3, extracted, before repair
      - -0.477
      - -2.182
      - +0.072
-     - 
+     - not recorded
      - 
    * - eco-3, extracted, after repair and rerouting
      - -0.320
@@ -189,6 +189,80 @@ The project's own checks pass on final-4:
 * ``scripts/scan_shift.py``: seven chains of 682 or 683 flops on clk_acq and
   one of 23 on hclk shift intact.
 * ``scripts/four_state.sh``: no output unknown after reset.
+
+Sign-off of final-4
+-------------------
+
+The whole run signoff-3 (``signoff run signoff/acq.toml -j 14 --record``, 24
+minutes, after ``make views``) ended::
+
+    SIGNOFF FAIL acq (not signed off): 26 passed; failed: rtl, drc, electrical, record; open: slack; not applicable: frozen, levels, faults
+
+Three of the four failures were rows of the pending list with nothing left
+under them, so the rtl check, NW.b1 and the record are closed::
+
+    fail pending/registers: nothing fails under the pending row acq:rtl:registers: remove the row
+    fail pending/rule/NW.b1: nothing fails under the pending row acq:drc:rule/NW.b1: remove the row
+    fail pending/*: nothing fails under the pending row acq:record: remove the row
+
+What is left, now the rows of signoff/pending::
+
+    fail setup/func/slow_1p08V_125C: -0.31959 ns (at least 0), u_twiddle.index_q[3]/Q to u_twiddle.part_cos_q[19]/D; 4 of 10063 endpoints miss, by 0.632 ns in all
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst wire20564/X 394.4 fF (at most 300), place14681/X 317.8 fF (at most 300)
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_snap_clock/X 16 (at most 8)
+
+The flow's own extraction of final-4 read the same setup slack to the
+picosecond. The capacitance misses appeared with the ECO's reroute, after its
+repair had cleared those of the routed block. The fanout miss is the root of
+the u_snap clock subtree, which the tree builder gave 16 branches.
+
+Worst paths of signoff-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Check
+     - Slack (ns)
+     - Path
+   * - func, slow
+     - setup
+     - -0.320
+     - ``u_twiddle.index_q[3]`` to ``u_twiddle.part_cos_q[19]``
+   * - func, slow
+     - hold
+     - +0.254
+     - ``cm_res_data[6]`` register to its port
+   * - func, fast
+     - setup
+     - +1.914
+     - ``cm_res_ready`` to ``cm_req_ready`` register
+   * - func, fast
+     - hold
+     - +0.075
+     - ``scan_in[5]`` to ``u_lane0.u_peak.list_b_q[136]``
+   * - shift, slow
+     - setup
+     - +8.269
+     - ``u_ahb.hold_doppler_centre_q[0]`` to ``doppler_centre_copy_q[0]``
+   * - shift, slow
+     - hold
+     - +0.255
+     - ``cm_res_data[6]`` register to its port
+   * - shift, fast
+     - setup
+     - +8.985
+     - ``u_ahb.hold_doppler_centre_q[0]`` to ``doppler_centre_copy_q[0]``
+   * - shift, fast
+     - hold
+     - +0.075
+     - ``scan_in[5]`` to ``u_lane0.u_peak.list_b_q[136]``
+
+Other figures of signoff-3: power 68.3 mW on the workload, static drop 0.063%
+(0.758 mV) with the chip's TopMetal2 feed, 0 DRC markers in the main deck,
+LVS clean, mean clock arrival 3.162 ns at slow and 1.371 ns at fast, clock
+slew 147.6 ps at typical, 58.0% utilization, 50,369 cells, coverage 99.87% of
+lines and 99.76% of branches, mutants 30 of 30 and 18 of 20 in control.
 
 What is left
 ------------
