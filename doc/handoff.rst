@@ -11,10 +11,8 @@ places the macro on the chip.
 
 Every figure here comes from final-4, the routed database of the closure run,
 through its views (tested in run views-2), the flow's own extraction at the
-final stage or the project's own checks, as named. The one exception is the
-static drop under Supply, which was measured on final-2 with the same grid.
-final-4 is not signed off. Its whole sign-off run, signoff-3, had not finished
-when these figures were taken, so no sign-off figure of final-4 is given here.
+final stage, its whole sign-off run signoff-3 or the project's own checks, as
+named. final-4 is not signed off (Known limits and open items).
 
 Outline and pins
 ----------------
@@ -98,10 +96,11 @@ its registers, which sign-off measures.
      - 0.108 to 0.115 ns
 
 The insertion is that of the views of final-4 (views-2), nominal and from a
-sharp edge at the clock pin. The mean arrival at the registers is measured by
-sign-off. It is later than the insertion of the view, because sign-off derates
-the tree and counts from the sg13g2_buf_4 that the block's SDC puts on every
-input, the clocks included.
+sharp edge at the clock pin. The mean arrival of ``clk_acq`` at the
+registers, which sign-off measures, is 3.162 ns at slow and 1.371 ns at fast,
+and that of ``hclk`` 0.354 ns and 0.147 ns (signoff-3). It is later than the
+insertion of the view, because sign-off derates the tree and counts from the
+sg13g2_buf_4 that the block's SDC puts on every input, the clocks included.
 
 The chip must balance the registers that talk to the block against this
 insertion. Its ``clk_acq`` tree must reach the macro's clock pin earlier than
@@ -263,10 +262,9 @@ Supply
 running north-south at a pitch of 75.6 um per net. The block has no pin on
 TopMetal2 and no shape there. The chip grid that the block assumes, the
 crossings through which it is fed and its static drop with that feed are given
-in the interface note, section Supply. The drop was measured on final-2,
-which has the same grid as final-4, at 0.062% on ``VDD`` and 0.068% on
-``VSS`` at 69.6 mW (run ir-feed), against 3% per rail. The drop of final-4
-with that feed is measured by sign-off. The chip's own drop from its pads to
+in the interface note, section Supply. With that feed the worst static drop
+of final-4 is 0.063% (0.758 mV) at 68.3 mW on the workload (signoff-3),
+against 3% per rail. The chip's own drop from its pads to
 the crossings adds to the block's and must fit in the chip's share of the
 3%.
 
@@ -314,8 +312,9 @@ the first stage of a synchronizer.
 Both pins are static in each mode. ``scan_en`` at 1 selects the scan input of
 every flop and opens every clock gate. Capture (``scan_en`` 0 with
 ``test_mode`` 1) is not timed. On final-4 all 4,801 flops are on a chain and
-every chain shifted intact in simulation (``scripts/scan_shift.py``). Timing
-in mode shift is checked by sign-off and is not given here. In mode func the
+every chain shifted intact in simulation (``scripts/scan_shift.py``). In mode
+shift the worst setup slack is +8.269 ns and the worst hold slack +0.075 ns
+(signoff-3). In mode func the
 scan ports are constant or unread, and the block's SDC gives them half a
 period.
 
@@ -363,12 +362,18 @@ run that shows it.
    * - Item
      - Figure
      - Run
-   * - setup in the twiddle table decode, inside the block (path group 'twiddle table', worst endpoint ``u_twiddle.part_cos_q[19]/D``)
-     - -0.320 ns at slow, TNS -0.632 ns
-     - final-4, the flow's own extraction
-   * - hold inside the block, worst at fast
-     - +0.076 ns
-     - final-4, the flow's own extraction
+   * - setup in the twiddle table decode, inside the block (worst endpoint ``u_twiddle.part_cos_q[19]/D``)
+     - -0.320 ns at slow, 4 endpoints, TNS -0.632 ns
+     - signoff-3
+   * - capacitance inside the block
+     - 3 pins over 300 fF, worst 394.4 fF (``wire20564/X``)
+     - signoff-3
+   * - fanout of the root buffer of the ``u_snap`` clock subtree
+     - 16 against 8
+     - signoff-3
+   * - hold, worst at fast (``scan_in[5]`` to ``u_lane0.u_peak.list_b_q[136]``)
+     - +0.075 ns, met
+     - signoff-3
    * - input setup and hold arcs of the Liberty views carry no derate
      - up to 261.3 ps (slow) and 117.1 ps (fast) optimistic
      - views-2
@@ -378,9 +383,6 @@ run that shows it.
    * - the LEF has no antenna figures, so the chip must protect the nets it joins to the block's pins itself
      - none given
      - views-2
-   * - the whole sign-off run on final-4, with the mean clock arrival, the static drop with the chip's feed and timing in mode shift
-     - not finished
-     - signoff-3
 
 The project's own checks pass on final-4. ``scripts/clock_report.py`` puts
 every SRAM clock pin within 23 ps of its pin registers at slow and fast,

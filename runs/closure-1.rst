@@ -216,6 +216,15 @@ picosecond. The capacitance misses appeared with the ECO's reroute, after its
 repair had cleared those of the routed block. The fanout miss is the root of
 the u_snap clock subtree, which the tree builder gave 16 branches.
 
+Before the run, ``make views`` wrote the hand-off views of final-4 and
+tested them (run views-2, ``scripts/check_views.py``). The 267 port slacks of
+the Liberty views lie within 1.4 ps of flat timing at slow and 1.5 ps at fast,
+the 158 derated output slacks within 1.5 ps, and the LEF's outline and 213
+signal pins match the GDS. The view test repeats the limits found in views-1:
+input slacks up to 261.3 ps and ``hrdata`` hold up to 1,036.1 ps more
+optimistic in the views than in flat timing at slow. The ``rebuilt`` check
+of signoff-3 found the committed views equal to the ones just built.
+
 Worst paths of signoff-3:
 
 .. list-table::
