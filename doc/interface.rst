@@ -404,15 +404,16 @@ the drop hardly depends on it.
    :header-rows: 1
 
    * - Net
-     - Static drop at 69.6 mW (typical corner, workload run)
+     - Worst static drop at 68.3 mW (typical corner, workload run)
      - Limit
    * - ``VDD``
-     - 0.062% (0.743 mV)
+     - 0.063% (0.758 mV)
      - 3%
    * - ``VSS``
-     - 0.068% (0.819 mV)
+     - 0.060% (0.722 mV)
      - 3%
 
-These figures come from run ir-feed on final-2. The drop of the chip's own
+These figures come from the sign-off run signoff-3 on final-4 (run ir-feed on
+final-2 gave 0.062% and 0.068% with the same feed). The drop of the chip's own
 grid, from its pads to the crossings, adds to them and must fit in the chip's
 share of its budget.

@@ -503,8 +503,8 @@ The kit's NWell rules were run on 24 um strips along both edges of all eight
 macros, clipped from a layout of each database with fill in every row and the
 SRAMs reduced to their NWell, as the sign-off deck sees them. The strips of
 final-2 give the six markers of signoff-2 at the same places, and those of
-place-5 give none outside the macros. The full deck has not been run on a
-routed layout of the new floorplan.
+place-5 give none outside the macros. The full main deck on final-4, the
+routed layout of the new floorplan, finds no marker (signoff-3).
 
 Power grid
 ~~~~~~~~~~
