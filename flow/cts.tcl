@@ -124,6 +124,80 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -distance_between_buffers $clock_buffer_distance \
     -repair_clock_nets -apply_ndr none
 
+# CLOCK FANOUT
+# The builder can give a subtree's root more branches than the kit's fanout
+# limit of 8: clkbuf_0_u_snap_clock drove 16 in the sign-off run signoff-3.
+# Each clock net over the limit gets copies of its driver, one for each group
+# of at most max_fanout loads taken in order along the net's longer side,
+# placed in the middle of its group. Every load of the net then gains the same
+# one buffer, so the branches below stay balanced among themselves.
+proc clock_net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc split_clock_net {net} {
+    global block max_fanout
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        error "CTS: clock net [$net getName] has [llength [clock_net_loads $net]] loads and no buffer that drives it"
+    }
+    set loads [clock_net_loads $net]
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    if {$groups > $max_fanout} {
+        error "CTS: clock net [$net getName] has [llength $loads] loads, more than one level of copies can take"
+    }
+    set keyed {}
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        set box [$iterm getBBox]
+        lappend keyed [list $iterm [$box xCenter] [$box yCenter]]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set keyed [lsort -integer -index $axis $keyed]
+    set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name [$net getName]_split$group
+        set copy [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+        set copy_net [odb::dbNet_create $block $name]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $net
+        [$copy findITerm X] connect $copy_net
+        set x 0
+        set y 0
+        foreach member $members {
+            lassign $member iterm member_x member_y
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr x [expr {$member_x / [llength $members]}]
+            incr y [expr {$member_y / [llength $members]}]
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+    puts "CTS [$net getName]: [llength $loads] loads shared among $groups copies of [$driver getName]"
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [clock_net_loads $net]] > $max_fanout} {
+        split_clock_net $net
+    }
+}
+
 # LONG CLOCK WIRES
 # A few leaves still hang 1.0 to 1.3 mm from their branch point, with a clock
 # pin slew up to 1.5 ns at global route. Only nets over clock_wire_length are
@@ -227,9 +301,15 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # REPAIR
+# Setup reads about 0.6 ns worse at global route than here, and a full
+# reroute in the ECO stage gave the twiddle decode back another 0.36 ns
+# (final-4). The repair after the tree therefore works to tree_setup_margin,
+# which sizes up the minimum-size decode of the twiddle table while its
+# slack is still positive.
+set tree_setup_margin 0.4
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin $tree_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

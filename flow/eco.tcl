@@ -93,7 +93,13 @@ proc eco_figures {label} {
 }
 
 # PARASITICS AS SIGN-OFF EXTRACTS THEM
-# The SDC is read on the extracted layout, as in the final stage.
+# The SDC is read on the extracted layout, as in the final stage. The
+# estimates from the global routes come first: they are what the repairer
+# gives a net that it changes, while the extracted files stand for every other
+# net. Without them the repairer had no wire model for its own nets (EST-0027),
+# and three of its drivers came out over the capacitance limit once the block
+# was routed again (signoff-3).
+estimate_parasitics -global_routing
 extract_corners $out_dir/routed
 read_corner_spefs $out_dir/routed
 set ::clock_tree_built 1
@@ -105,8 +111,13 @@ eco_figures before
 # scan_en is left free while repairing, as in the clock tree and global route
 # stages, so that shift paths get hold repair too. Nets changed here carry no
 # extracted parasitics until the layout is extracted again at the end.
-set eco_margin 10
-set eco_setup_margin 0.02
+# With 10% margins the repair works to 270 fF, and after the full reroute
+# place14681/X read 317.8 fF at sign-off (signoff-3), so the capacitance and
+# slew margins are those of the earlier stages.
+set eco_margin $cap_margin
+# The whole block is routed again after the repair, which gave the twiddle
+# decode back 0.36 ns in final-4, so setup is repaired to 0.3 ns.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.03
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin

@@ -86,10 +86,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON ROUTED ESTIMATES
+# The twiddle decode, repaired here to 0.000 ns, read -0.477 ns once the
+# routed block was extracted (groute-b4 and eco-3 of final-4), so setup is
+# repaired to route_setup_margin.
+set route_setup_margin 0.3
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 global_connect
