@@ -100,11 +100,17 @@ $(BUILD)/global/inputs.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
 $(BUILD)/global/$(DESIGN).odb: $(BUILD)/global/inputs.sha
 	$(call timed,global,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/grid/$(DESIGN).odb $(OPENROAD) flow/global_place.tcl)
 
-$(BUILD)/scan/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
-	$(call digest,$(BUILD)/global/inputs.sha flow/stitch_scan.py flow/flow_settings.py $(SETTINGS))
+$(BUILD)/table/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/global/inputs.sha flow/table_place.tcl $(SETTINGS))
+
+$(BUILD)/table/$(DESIGN).odb: $(BUILD)/table/inputs.sha
+	$(call timed,table,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/global/$(DESIGN).odb $(OPENROAD) flow/table_place.tcl)
+
+$(BUILD)/scan/inputs.sha: $(BUILD)/table/$(DESIGN).odb FORCE
+	$(call digest,$(BUILD)/table/inputs.sha flow/stitch_scan.py flow/flow_settings.py $(SETTINGS))
 
 $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha
-	$(call timed,scan,$(OPENROAD_PYTHON) flow/stitch_scan.py $(BUILD)/global/$(DESIGN).odb $@)
+	$(call timed,scan,$(OPENROAD_PYTHON) flow/stitch_scan.py $(BUILD)/table/$(DESIGN).odb $@)
 
 $(BUILD)/ties/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
 	$(call digest,$(BUILD)/scan/inputs.sha flow/share_ties.py flow/flow_settings.py $(SETTINGS))
@@ -263,5 +269,5 @@ picture: $(BUILD)/place/$(DESIGN).png
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/slices \
-	    $(BUILD)/grid $(BUILD)/global $(BUILD)/scan $(BUILD)/ties $(BUILD)/place \
+	    $(BUILD)/grid $(BUILD)/global $(BUILD)/table $(BUILD)/scan $(BUILD)/ties $(BUILD)/place \
 	    $(BUILD)/cts $(BUILD)/groute $(BUILD)/shift $(BUILD)/route $(BUILD)/eco $(BUILD)/final
