@@ -73,10 +73,9 @@ set routed_pins [net_pins]
 # SLICE REGISTERS
 # The pin registers of every SRAM and their nets are marked dont_touch and
 # held in place, so that no repair buffers, sizes or moves them. The script
-# may split far loads onto new nets, so incremental global routing starts
-# ahead of it, and those nets get global routes too.
+# may split far loads onto new nets, which get global routes with the rest
+# after the repair.
 remove_fillers
-global_route -start_incremental
 source flow/keep_slices.tcl
 
 # FIGURES
@@ -94,12 +93,14 @@ proc eco_figures {label} {
 
 # PARASITICS AS SIGN-OFF EXTRACTS THEM
 # The SDC is read on the extracted layout, as in the final stage. The
-# estimates from the global routes come first: they are what the repairer
-# gives a net that it changes, while the extracted files stand for every other
-# net. Without them the repairer had no wire model for its own nets (EST-0027),
-# and three of its drivers came out over the capacitance limit once the block
-# was routed again (signoff-3).
-estimate_parasitics -global_routing
+# placement estimates come first: they are what the repairer gives a net that
+# it changes, while the extracted files stand for every other net. Without
+# them the repairer had no wire model for its own nets (EST-0027), and three
+# of its drivers came out over the capacitance limit once the block was routed
+# again (signoff-3). Estimates from the global routes would be closer, but the
+# routed block's guides do not reach every pin of some nets, and the repair
+# stopped on them (RSZ-0074 in eco-5).
+estimate_parasitics -placement
 extract_corners $out_dir/routed
 read_corner_spefs $out_dir/routed
 set ::clock_tree_built 1
@@ -176,7 +177,15 @@ dict for {name pins} [net_pins] {
     }
 }
 puts "ECO [dict size $changed_insts] cells added, resized or moved, wires of $touched nets removed"
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+# GLOBAL ROUTE
+# Incremental global routing stopped the repair in eco-5, on a net whose
+# routed guides miss one of its pins (GRT-0703). The block is routed again in
+# full below whenever a cell changed, so its guides are made again in full
+# too, with the settings of the global route stage.
+if {[dict size $changed_insts]} {
+    global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -verbose
+}
 
 # DETAILED ROUTE
 # The router could not take the routed block back incrementally. It stopped
