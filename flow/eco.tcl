@@ -78,6 +78,66 @@ set routed_pins [net_pins]
 remove_fillers
 source flow/keep_slices.tcl
 
+# CLOCK SINKS ON BRANCH NETS
+# The tree builder can leave a flop on a branch net that also drives leaf
+# buffers. In final-7 two flops hung on a branch net of u_gate_lane0 that runs
+# 960 um across the south macro row, and the clock pin of
+# u_lane0.u_specmul.bin_delay[12] saw 160.12 ps of slew at the typical corner
+# against 150 (signoff-4). The flops on such a net move to a copy of one of
+# its leaf buffers, placed in their middle, which puts them at the depth of
+# their neighbours' leaves. The branch net loses its wires and is routed again
+# with the rest; until then it has placement estimates.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf_buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            # The tree's dummy loads drive nothing.
+            set output [[$iterm getInst] findITerm X]
+            if {[$output getNet] ne "NULL"} {
+                lappend leaf_buffers $iterm
+            }
+        } elseif {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    if {![llength $leaf_buffers] || ![llength $sinks]} {
+        continue
+    }
+    if {[llength $sinks] > $max_fanout} {
+        error "ECO: [$net getName] drives [llength $sinks] flops beside its leaf buffers"
+    }
+    set name [$net getName]_sinks
+    set buffer [odb::dbInst_create $block [[[lindex $leaf_buffers 0] getInst] getMaster] ${name}_buffer]
+    set sink_net [odb::dbNet_create $block $name]
+    $sink_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $sink_net
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        set box [$iterm getBBox]
+        incr x [expr {[$box xCenter] / [llength $sinks]}]
+        incr y [expr {[$box yCenter] / [llength $sinks]}]
+        $iterm disconnect
+        $iterm connect $sink_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO [$net getName]: [llength $sinks] flops moved beside [llength $leaf_buffers] leaf buffers onto [$buffer getName]"
+}
+global_connect
+
 # FIGURES
 proc eco_figures {label} {
     foreach scene [sta::scenes] {
