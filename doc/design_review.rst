@@ -44,14 +44,14 @@ the plan and the requirements. The status column says what has run so far.
      - ``hresetn`` clears the ``hclk`` domain directly and is timed as an
        ``hclk`` input with the AHB budget.
      - bench run ``test=bus_reset``, gate simulation of the same run
-     - passes on the RTL and, in the gatesim check of signoff-3, on the synthesized and final netlists
+     - passes on the RTL and, in the gatesim check of signoff-5, on the synthesized and final netlists
    * - R4
      - Scan shift through the reset synchronizer clears the whole domain.
      - high
      - ``acq_reset_sync`` passes the reset pin through while ``test_mode`` is
        1.
      - scan shift simulation through every chain (after scan insertion)
-     - scan_shift.py passes on final-4
+     - scan_shift.py passes on final-8
    * - R5
      - Block floating point wraps at 46,340, rounds twice, and code values
        round to 128.
@@ -86,7 +86,7 @@ the plan and the requirements. The status column says what has run so far.
      - ``prn_cycles`` counts from the end of capture, and ``capture_cycles``
        is printed apart.
      - ``test=workload`` prints both, and the goal in the limits uses them
-     - goal met in signoff-3: 6,175,056 cycles against 8,480,000
+     - goal met in signoff-5: 6,175,056 cycles against 8,480,000
    * - R9
      - A pin formula puts the slice registers of bit 15 inside the address
        pins.
@@ -94,7 +94,7 @@ the plan and the requirements. The status column says what has run so far.
      - The slice script reads every ``B_DOUT[i]`` and ``A_DIN[i]`` position
        from the macro master.
      - ``scripts/check_floorplan.py`` after placement
-     - check_floorplan.py passes on final-4; check_slices.py passes after every stage of final-4, as a gate of the flow
+     - check_floorplan.py passes on final-8; check_slices.py passes after every stage of final-8, as a gate of the flow
    * - R10
      - About 700 hold cells and tie cells for 1,865 constant macro pins are
        missing from the estimate.
@@ -102,7 +102,7 @@ the plan and the requirements. The status column says what has run so far.
      - Counted in the estimate, with a free row of sites along each pin edge.
      - cell report by kind of the placed run; hold at both corners in the
        first full pass
-     - cell report by kind of final-4 in the plan; hold at every corner met in signoff-3 (+0.075 ns), SRAM inputs included
+     - cell report by kind of final-8 in the plan; hold at every corner met in signoff-5 (+0.019 ns), SRAM inputs included
    * - R11
      - After the first copy, request and acknowledge of a toggle handshake both
        stand at 1. ``hresetn`` alone clears the acknowledge, and a search taken

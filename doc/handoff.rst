@@ -9,10 +9,10 @@ pins, the SPEF of each corner, the SDC of each mode and the GDS.
 ``views/README.rst`` says how each is made. This note is for the engineer who
 places the macro on the chip.
 
-Every figure here comes from final-4, the routed database of the closure run,
-through its views (tested in run views-2), the flow's own extraction at the
-final stage, its whole sign-off run signoff-3 or the project's own checks, as
-named. final-4 is not signed off (Known limits and open items).
+Every figure here comes from final-8, the routed database of the closure run,
+through its views (tested in run views-4), the flow's own extraction at the
+final stage, its whole sign-off run signoff-5 or the project's own checks, as
+named.
 
 Outline and pins
 ----------------
@@ -84,27 +84,27 @@ its registers, which sign-off measures.
      - Insertion in the view, earliest to latest register (rise)
    * - ``clk_acq``
      - slow_1p08V_125C
-     - 2.504 to 3.497 ns
+     - 2.285 to 3.316 ns
    * - ``clk_acq``
      - fast_1p32V_m40C
-     - 1.128 to 1.598 ns
+     - 1.020 to 1.480 ns
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.229 to 0.245 ns
+     - 0.228 to 0.239 ns
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.108 to 0.115 ns
+     - 0.106 to 0.111 ns
 
-The insertion is that of the views of final-4 (views-2), nominal and from a
+The insertion is that of the views of final-8 (views-4), nominal and from a
 sharp edge at the clock pin. The mean arrival of ``clk_acq`` at the
-registers, which sign-off measures, is 3.162 ns at slow and 1.371 ns at fast,
-and that of ``hclk`` 0.354 ns and 0.147 ns (signoff-3). It is later than the
+registers, which sign-off measures, is 2.881 ns at slow and 1.260 ns at fast,
+and that of ``hclk`` 0.351 ns and 0.146 ns (signoff-5). It is later than the
 insertion of the view, because sign-off derates the tree and counts from the
 sg13g2_buf_4 that the block's SDC puts on every input, the clocks included.
 
 The chip must balance the registers that talk to the block against this
 insertion. Its ``clk_acq`` tree must reach the macro's clock pin earlier than
-those registers by 2.5 to 3.5 ns at slow, or 1.1 to 1.6 ns at fast. The ratio
+those registers by 2.3 to 3.3 ns at slow, or 1.0 to 1.5 ns at fast. The ratio
 between the corners (about 2.2) will differ from that of the chip's own tree,
 so the balance can be exact at one corner only, and the rest appears as skew
 at the sample and channel-manager ports. The ``hclk`` insertion is small.
@@ -150,7 +150,7 @@ block's timing by sg13g2_buf_4 and loaded with 20 fF. The chip's drivers must
 be at least that strong and its loads no larger.
 
 Seen from the chip, at the macro's pins and against the clock at the macro's
-clock pin, the views of final-4 (views-2) give these worst figures. A
+clock pin, the views of final-8 (views-4) give these worst figures. A
 negative setup time is caused by the clock insertion.
 
 .. list-table::
@@ -163,34 +163,34 @@ negative setup time is caused by the clock insertion.
      - Clock to output at 20 fF
    * - sample
      - slow
-     - -1.043 ns
-     - 1.229 ns
+     - -1.088 ns
+     - 1.906 ns
      -
    * - sample
      - fast
-     - -0.606 ns
-     - 0.648 ns
+     - -0.575 ns
+     - 0.890 ns
      -
    * - channel manager
      - slow
-     - -0.544 ns
-     - 1.915 ns
-     - 3.267 to 4.136 ns
+     - -0.933 ns
+     - 2.100 ns
+     - 3.494 to 3.979 ns
    * - channel manager
      - fast
-     - -0.352 ns
-     - 0.897 ns
-     - 1.465 to 1.790 ns
+     - -0.528 ns
+     - 0.968 ns
+     - 1.525 to 1.753 ns
    * - AHB-Lite
      - slow
-     - 1.963 ns
-     - -0.296 ns
-     - 1.080 to 2.878 ns
+     - 2.004 ns
+     - -0.294 ns
+     - 1.133 to 2.604 ns
    * - AHB-Lite
      - fast
-     - 0.743 ns
-     - -0.107 ns
-     - 0.434 to 1.068 ns
+     - 0.755 ns
+     - -0.105 ns
+     - 0.449 to 0.981 ns
 
 Using the timing views
 ----------------------
@@ -204,18 +204,18 @@ them:
   chip's 5% derates, the macro's clock insertion and clock-to-output arcs
   derate like the block's own cells, and the outputs then agree with the
   block's flat timing within 1.5 ps. The setup and hold arcs of the inputs do
-  not derate, and their slack from the view is up to 261.3 ps (slow) and
-  117.1 ps (fast) better than the block's flat timing (views-2).
+  not derate, and their slack from the view is up to 213.7 ps (slow) and
+  93.8 ps (fast) better than the block's flat timing (views-4).
 * An arc holds one delay, the longest. ``hrdata`` is driven through the AHB
   read multiplexer, whose shortest path is much shorter, so its hold slack
-  from the view is up to 1,036.1 ps (slow) and 344.3 ps (fast) too high
-  (views-2).
+  from the view is up to 971.8 ps (slow) and 324.0 ps (fast) too high
+  (views-4).
 
 The chip can use the views to place, build its tree and close timing, but it
 must keep those margins at the block's inputs and at ``hrdata`` hold, or time
 the block flat from ``acq.v.gz`` and the SPEF of each corner. Sign-off of the
-chip must time the block flat. In views-2 (``scripts/check_views.py`` on
-final-4) the 267 nominal port checks other than ``hrdata`` hold agreed with
+chip must time the block flat. In views-4 (``scripts/check_views.py`` on
+final-8) the 267 nominal port checks other than ``hrdata`` hold agreed with
 flat timing within 1.4 ps, and the 158 derated output checks within 1.5 ps, at
 both corners.
 
@@ -263,7 +263,7 @@ running north-south at a pitch of 75.6 um per net. The block has no pin on
 TopMetal2 and no shape there. The chip grid that the block assumes, the
 crossings through which it is fed and its static drop with that feed are given
 in the interface note, section Supply. With that feed the worst static drop
-of final-4 is 0.063% (0.758 mV) at 68.3 mW on the workload (signoff-3),
+of final-8 is 0.061% (0.729 mV) at 68.9 mW on the workload (signoff-5),
 against 3% per rail. The chip's own drop from its pads to
 the crossings adds to the block's and must fit in the chip's share of the
 3%.
@@ -282,13 +282,13 @@ the first stage of a synchronizer.
 
    * - Chains
      - Clock
-     - Flops a chain (final-4)
-   * - 0, 2, 4
+     - Flops a chain (final-8)
+   * - 0
+     - ``clk_acq``
+     - 681
+   * - 1 to 6
      - ``clk_acq``
      - 682
-   * - 1, 3, 5, 6
-     - ``clk_acq``
-     - 683
    * - 7
      - ``hclk``
      - 23
@@ -311,10 +311,10 @@ the first stage of a synchronizer.
 
 Both pins are static in each mode. ``scan_en`` at 1 selects the scan input of
 every flop and opens every clock gate. Capture (``scan_en`` 0 with
-``test_mode`` 1) is not timed. On final-4 all 4,801 flops are on a chain and
+``test_mode`` 1) is not timed. On final-8 all 4,796 flops are on a chain and
 every chain shifted intact in simulation (``scripts/scan_shift.py``). In mode
-shift the worst setup slack is +8.269 ns and the worst hold slack +0.075 ns
-(signoff-3). In mode func the
+shift the worst setup slack is +8.323 ns and the worst hold slack +0.019 ns
+(signoff-5). In mode func the
 scan ports are constant or unread, and the block's SDC gives them half a
 period.
 
@@ -352,9 +352,9 @@ nets.
 Known limits and open items
 ---------------------------
 
-The block is not signed off. The current list of sign-off misses stands in
-``signoff/pending``. The items below are known for final-4 now, each with the
-run that shows it.
+final-8 is signed off: the whole sign-off run signoff-5 ended SIGNOFF PASS at
+level acq in both modes, and ``signoff/pending`` holds no row. The limits
+below remain for the chip, each with the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -362,30 +362,27 @@ run that shows it.
    * - Item
      - Figure
      - Run
-   * - setup in the twiddle table decode, inside the block (worst endpoint ``u_twiddle.part_cos_q[19]/D``)
-     - -0.320 ns at slow, 4 endpoints, TNS -0.632 ns
-     - signoff-3
-   * - capacitance inside the block
-     - 3 pins over 300 fF, worst 394.4 fF (``wire20564/X``)
-     - signoff-3
-   * - fanout of the root buffer of the ``u_snap`` clock subtree
-     - 16 against 8
-     - signoff-3
-   * - hold, worst at fast (``scan_in[5]`` to ``u_lane0.u_peak.list_b_q[136]``)
-     - +0.075 ns, met
-     - signoff-3
+   * - worst setup inside the block, slow (``u_seq.load_from_code[1]`` to ``u_lane1.u_fft.entry[129]``)
+     - +0.810 ns
+     - signoff-5
+   * - worst hold inside the block, fast (``u_lane1.u_specmul.spectrum_element[10]`` to ``u_spec0.rd_addr_q[9]``)
+     - +0.019 ns
+     - signoff-5
    * - input setup and hold arcs of the Liberty views carry no derate
-     - up to 261.3 ps (slow) and 117.1 ps (fast) optimistic
-     - views-2
+     - up to 213.7 ps (slow) and 93.8 ps (fast) optimistic
+     - views-4
    * - ``hrdata`` hold from the Liberty views
-     - up to 1,036.1 ps (slow) and 344.3 ps (fast) optimistic
-     - views-2
+     - up to 971.8 ps (slow) and 324.0 ps (fast) optimistic
+     - views-4
    * - the LEF has no antenna figures, so the chip must protect the nets it joins to the block's pins itself
      - none given
-     - views-2
+     - views-4
 
-The project's own checks pass on final-4. ``scripts/clock_report.py`` puts
-every SRAM clock pin within 23 ps of its pin registers at slow and fast,
-``scripts/check_slices.py`` finds every SRAM pin register fixed, and
-``scripts/check_floorplan.py``, ``scripts/scan_shift.py`` and
-``scripts/four_state.sh`` pass.
+The hold margin inside the block is small. A chip that times the block flat
+with other parasitics or derates must keep it in view.
+
+The project's own checks pass on final-8. ``scripts/clock_report.py`` puts
+every SRAM clock pin within 24 ps of its pin registers at slow and fast,
+``scripts/check_slices.py`` finds every SRAM pin register fixed with no data
+net longer than 130.3 um, and ``scripts/check_floorplan.py``,
+``scripts/scan_shift.py`` and ``scripts/four_state.sh`` pass.

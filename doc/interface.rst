@@ -404,16 +404,16 @@ the drop hardly depends on it.
    :header-rows: 1
 
    * - Net
-     - Worst static drop at 68.3 mW (typical corner, workload run)
+     - Worst static drop at 68.9 mW (typical corner, workload run)
      - Limit
    * - ``VDD``
-     - 0.063% (0.758 mV)
+     - 0.061% (0.729 mV)
      - 3%
    * - ``VSS``
-     - 0.060% (0.722 mV)
+     - 0.053% (0.630 mV)
      - 3%
 
-These figures come from the sign-off run signoff-3 on final-4 (run ir-feed on
-final-2 gave 0.062% and 0.068% with the same feed). The drop of the chip's own
+These figures come from the sign-off run signoff-5 on final-8 (signoff-3 on
+final-4 gave 0.063% and 0.060% with the same feed). The drop of the chip's own
 grid, from its pads to the crossings, adds to them and must fit in the chip's
 share of its budget.

@@ -209,16 +209,26 @@ checks that no stage reads a position before the previous stage's write to it.
 
 The twiddle lookup runs beside the loop and does not lengthen it, because the
 index follows from the schedule alone. The lane registers the index together
-with the read address in cycle 0, and the table registers it again in cycle 1,
-next to its decode. In cycle 2 each quarter of the first quadrant (256
-addresses) is decoded into registers of its own, 120 flops in all. In cycle 3
-the table picks one quarter, unfolds and negates it, and the twiddle meets the
-read data. The capture unit presents its rotation index three cycles ahead of
-the sample in the same way. The whole decode had shared one cycle with the
-unfold until run signoff-2 missed setup there by 0.642 ns at the slow corner.
-With the split, a run of the flow through detailed placement on this RTL
-gives the table +1.388 ns of setup slack, against +0.321 ns in place-4, both
-with ideal clocks and estimated wires.
+with the read address in cycle 0. In cycle 1 the table folds the
+first-quadrant address m about the middle of the quadrant (j = 1024 - m above
+512, which swaps sine and cosine) and registers the octant address j, next to
+its decode. In cycle 2 each quarter of the first octant (128 addresses) is
+decoded into registers of its own, 102 flops in all once synthesis has
+removed the constant bits. In cycle 3 the table picks one quarter, or the
+constant of the middle entry, swaps, unfolds and negates, and the twiddle
+meets the read data. The capture unit presents its rotation index three cycles
+ahead of the sample in the same way.
+
+The table took three forms. The whole decode shared one cycle with the unfold
+until run signoff-2 missed setup there by 0.642 ns at the slow corner. The
+decode of each quarter of the whole quadrant in a cycle of its own still
+missed by 0.320 ns in signoff-3: its deepest paths ran through about twenty
+minimum-size gates and long wires across the control band. The octant fold
+halves the table (617,402 um2 of synthesized area against 630,183, 46,552
+cells against 48,528), and with it the flow's twiddle slack at global route
+went from -0.420 to +0.915 ns (runs groute-5 and groute-6). The flow also
+places each part register at the gate that drives it (stage ``table``, run
+groute-7: +1.187 ns).
 
 Memories and bank mapping
 -------------------------
@@ -360,8 +370,8 @@ about 45,000 cells as placed, hold cells included, as the planned size. The
 specification's limits set 66,000 cells as the planned size for the
 synthesis size check, so that check is not at risk.
 
-The routed layout final-4 holds 50,369 standard cells without fill, 12% over
-the planned 45,000, in 780,785 um2 (58.0% of the core with the macros):
+The routed layout final-8 holds 46,687 standard cells without fill, 4% over
+the planned 45,000, in 747,070 um2 (57.3% of the core with the macros):
 
 .. list-table::
    :header-rows: 1
@@ -370,33 +380,35 @@ the planned 45,000, in 780,785 um2 (58.0% of the core with the macros):
      - Cells
      - Area (um2)
    * - logic
-     - 29,567
-     - 290,046
+     - 28,313
+     - 279,341
    * - flops
-     - 4,801
-     - 304,934
+     - 4,796
+     - 304,614
    * - clock gates
      - 6
      - 185
    * - tie cells
-     - 1,216
-     - 8,825
+     - 1,218
+     - 8,840
    * - buffers (clock tree, repair, ports)
-     - 7,664
-     - 119,438
+     - 5,495
+     - 97,468
    * - inverters
-     - 4,644
-     - 26,641
+     - 4,401
+     - 25,411
    * - hold delay cells
-     - 1,586
-     - 25,899
+     - 1,638
+     - 26,748
    * - antenna diodes
-     - 885
-     - 4,817
+     - 820
+     - 4,463
 
-The count over the plan lies mostly in the buffers. The tree stage adds 2,222
-of them (run cts-b4, against place-6), for the clock tree with a leaf for at
-most eight flops under the kit's fanout limit and for the repair after it.
+The count over the plan lies mostly in the buffers and the hold delay cells.
+The tree stage adds 2,292 buffers and 1,527 delay cells (run cts-7, against
+place-7), for the clock tree with a leaf for at most eight flops under the
+kit's fanout limit, for the repair to 0.4 ns of setup after it and for hold.
+final-4 held 50,369 cells before the twiddle table was folded.
 
 .. list-table::
    :header-rows: 1
@@ -599,8 +611,11 @@ scan flops of run place-2 at 54% utilization and 1.6:1:
 
 The die area is a goal on ``die_area_um2`` in the specification's limits.
 
-Two RTL changes followed the freeze, each with its reason from signoff-2. The
-twiddle table decodes each quarter of the quadrant into its own registers
-(setup missed by 0.642 ns in the decode), and the peak lists are packed
-vectors without the constant phase bit (172 register names unmatched in the
-rtl check). Neither changes the outline, the ports or the cycle counts.
+Three RTL changes followed the freeze, each with its reason from a sign-off
+run. The twiddle table decodes each quarter of the quadrant into its own
+registers (signoff-2: setup missed by 0.642 ns in the decode), the peak lists
+are packed vectors without the constant phase bit (signoff-2: 172 register
+names unmatched in the rtl check), and the twiddle table holds one octant and
+folds the address ahead of its index register (signoff-3: setup missed by
+0.320 ns in the decode). None changes the outline, the ports or the cycle
+counts.

@@ -54,23 +54,24 @@ address before its copy (R7).
 Coverage and mutants
 --------------------
 
-In sign-off's run of the function checks on the RTL of commit f711a66
-(``--only lock,design,bench,coverage,mutants``), the bench reached 99.87% of
-the RTL's lines (3,167 of 3,171) and 99.76% of its branches (2,504 of 2,510),
-and caught 30 of 30 mutants over all modules and 18 of 20 in control logic.
-The two control mutants that survive change nothing that a port can show:
+In sign-off's run of the function checks on the RTL of commit 3b18797 (run
+rtl-5, ``--only lock,design,bench,coverage,mutants``), the bench reached
+99.82% of the RTL's lines (2,160 of 2,164) and 99.60% of its branches (1,486
+of 1,492), and caught 30 of 30 mutants over all modules and 17 of 20 in
+control logic. The three control mutants that survive change nothing that a
+port can show:
 
 * ``acq_fft`` code step stuck on outside a code copy: it only changes the code
   memory's write data while the memory does not write.
 * ``acq_seq`` capture read start without a reset: the sequencer is held in its
   first state during reset, so the register is loaded with 0 at every clock
   edge of the reset, and the capture unit is itself in reset.
-
-The draw follows the text of the RTL, so it moves a little with every change.
-Two more control mutants survived on earlier RTL and were not drawn here:
-
 * ``acq_lane`` busy ignored for a transform command: the sequencer issues a
   transform only when every lane is idle.
+
+The draw follows the text of the RTL, so it moves a little with every change.
+One more control mutant survived on earlier RTL and was not drawn here:
+
 * ``acq_lane`` peak clock enable stuck at 1: the peak unit's clock then runs
   while it is idle, which costs power only.
 

@@ -292,3 +292,93 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - 780,785
      - `Closure run <closure-1.rst>`_
+   * - rtl-5
+     - function checks on the folded twiddle table
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - `Verification plan, coverage and mutants <../doc/verification.rst>`_
+   * - cts-5
+     - clock tree, unfolded table, margins
+     - +0.405
+     - 0.000
+     - +0.133
+     - not run
+     - not run
+     - 772,247
+     - `Closure, third pass <closure-2.rst>`_
+   * - groute-5
+     - global route, unfolded table, margins
+     - -0.420
+     - -0.420
+     - +0.072
+     - 0
+     - not run
+     - 780,068
+     - `Closure, third pass <closure-2.rst>`_
+   * - groute-5p
+     - global route, index register at the part registers
+     - -0.271
+     - -0.271
+     - +0.070
+     - 0
+     - not run
+     - not recorded
+     - `Closure, third pass <closure-2.rst>`_
+   * - groute-6
+     - global route, folded table
+     - +0.220
+     - 0.000
+     - +0.150
+     - 0
+     - not run
+     - 744,624
+     - `Closure, third pass <closure-2.rst>`_
+   * - groute-7
+     - global route, folded table, part registers at their decode
+     - +0.216
+     - 0.000
+     - +0.136
+     - 0
+     - not run
+     - 744,245
+     - `Closure, third pass <closure-2.rst>`_
+   * - final-7
+     - GDS, after ECO eco-7
+     - +0.694
+     - 0.000
+     - +0.032
+     - 0
+     - 0
+     - 744,802
+     - `Closure, third pass <closure-2.rst>`_
+   * - signoff-4
+     - sign-off run on final-7
+     - +0.694
+     - 0.000
+     - +0.032
+     - 0
+     - 0
+     - 744,802
+     - `Closure, third pass <closure-2.rst>`_
+   * - final-8
+     - GDS, after ECO eco-8 on route-7
+     - +0.810
+     - 0.000
+     - +0.019
+     - 0
+     - 0
+     - 747,070
+     - `Closure, third pass <closure-2.rst>`_
+   * - signoff-5
+     - sign-off run on final-8, SIGNOFF PASS
+     - +0.810
+     - 0.000
+     - +0.019
+     - 0
+     - 0
+     - 747,070
+     - `Closure, third pass <closure-2.rst>`_

@@ -9,7 +9,7 @@ by the conjugate code spectrum and inverse-transforms the product. Two lanes
 work in lockstep on pairs of hypotheses. Eight SRAMs hold the snapshot, the code
 spectrum, the input spectrum and each lane's work buffer.
 
-![Routed layout, run final-4](runs/acq-route.png)
+![Routed layout, run final-8](runs/acq-route.png)
 
 The specification is in `doc/plan.rst` (arithmetic, schedule, memories,
 floorplan) and `doc/interface.rst` (ports, registers, formats, resets). The
@@ -18,38 +18,37 @@ review table is `doc/design_review.rst` and the verification plan
 
 ## Targets and results
 
-The RTL was frozen at commit d84e63e with the outline below, and changed twice
-since, each time for a sign-off finding (`doc/plan.rst`, RTL freeze). The
-figures come from signoff-3, the whole sign-off run on final-4, the layout that
-the flow of commit 2c52881 built (`runs/closure-1.rst`), unless the row names
-another run. Its verdict is SIGNOFF FAIL. Three of its four failures were rows
-of the pending list with nothing left under them, which are now removed, and
-the rest are the three rows of `signoff/pending`. Every other check passed.
+The RTL was frozen at commit d84e63e with the outline below, and changed three
+times since, each time for a sign-off finding (`doc/plan.rst`, RTL freeze).
+The figures come from signoff-5, the whole sign-off run on final-8, the layout
+that the flow of commit 87dbcee built (`runs/closure-2.rst`), unless the row
+names another run. Its verdict is SIGNOFF PASS at level acq in both modes, and
+`signoff/pending` holds no row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, bit for bit against the model | every run passes | 11 of 11 runs pass on the RTL, and on the synthesized and final netlists from four starts each | signoff-3 (bench, gatesim) |
-| Search of 32 PRNs, ±6 kHz in 500 Hz steps | 106,000 + 32 prn_cycles ≤ 8,480,000 | 6,175,056 cycles (58.3 ms), prn_cycles 189,658 | signoff-3 (goals) |
-| Hypothesis pair | about 15,000 cycles | 13,399 cycles | signoff-3 (bench `test=workload`) |
-| Coverage | 90% lines and branches | 99.87% lines, 99.76% branches | signoff-3 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff-3 |
-| clk_acq at 9.43 ns, slow_1p08V_125C, OCV 5%, 0.28 ns | setup slack ≥ 0 | **-0.320 ns** in the twiddle table decode, 4 endpoints; every other path group +0.216 ns or more | signoff-3 |
-| Hold, every mode and corner | slack ≥ 0 | +0.075 ns (fast, `scan_in[5]`) | signoff-3 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | **3 pins over 300 fF** (worst 394.4 fF), **one clock buffer driving 16** | signoff-3 |
-| Clock slew | 150 ps at typical | 147.6 ps | signoff-3 |
-| Outline | 1.6:1 at 54% starting utilization | core 2,658.24 x 1,663.20 um, die 2,678.40 x 1,685.88 um, 58.0% after routing | signoff-3 (placement, goals) |
-| Cells as placed | about 45,000 (planned size) | 50,369 without fill | signoff-3 (placement) |
+| Bench, bit for bit against the model | every run passes | 11 of 11 runs pass on the RTL, and on the synthesized and final netlists from four starts each | signoff-5 (bench, gatesim) |
+| Search of 32 PRNs, ±6 kHz in 500 Hz steps | 106,000 + 32 prn_cycles ≤ 8,480,000 | 6,175,056 cycles (58.3 ms), prn_cycles 189,658 | signoff-5 (goals) |
+| Hypothesis pair | about 15,000 cycles | 13,399 cycles | signoff-5 (bench `test=workload`) |
+| Coverage | 90% lines and branches | 99.82% lines, 99.60% branches | signoff-5 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | signoff-5 |
+| clk_acq at 9.43 ns, slow_1p08V_125C, OCV 5%, 0.28 ns | setup slack ≥ 0 | +0.810 ns | signoff-5 |
+| Hold, every mode and corner | slack ≥ 0 | +0.019 ns (fast, `u_lane1.u_specmul.spectrum_element[10]` to `u_spec0.rd_addr_q[9]`) | signoff-5 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | none over | signoff-5 |
+| Clock slew | 150 ps at typical | 46.3 ps | signoff-5 |
+| Outline | 1.6:1 at 54% starting utilization | core 2,658.24 x 1,663.20 um, die 2,678.40 x 1,685.88 um, 57.3% after routing | signoff-5 (placement, goals) |
+| Cells as placed | about 45,000 (planned size) | 46,687 without fill | signoff-5 (placement) |
 | Butterfly loop | at most 8 cycles | 7 cycles | lane assertion in every bench run |
-| Slice registers | data net at most 150 um, registers fixed in their slices through routing | 74.3 um longest, all fixed | `scripts/check_slices.py` on final-4 and as a gate after every stage |
-| SRAM clock pins against their pin registers | 150 ps | 23 ps worst | `scripts/clock_report.py` on final-4 |
-| Layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1, supply pins on TopMetal1 | signoff-3 (routing) |
-| Routing, antennas | no violation | none | signoff-3 |
-| Static IR drop | 3% per rail | 0.063% at 68.3 mW, fed at the chip's TopMetal2 crossings | signoff-3 (power, ir) |
-| LVS | clean | clean | signoff-3 |
-| DRC, main deck | clean | clean | signoff-3 |
-| Equivalence, RTL against final netlist | proved | both proved | signoff-3 (equiv, rtl) |
-| Scan | 8 chains, shift at 25 MHz | 7 chains of 682 or 683 flops on clk_acq and 23 on hclk shift intact, every synchronizer flop at 0 and 1 | `scripts/scan_shift.py` on final-4 |
-| Four-state reset | no unknown output after reset | none on the RTL and the synthesized netlist | `scripts/four_state.sh` on final-4's synthesis |
+| Slice registers | data net at most 150 um, registers fixed in their slices through routing | 130.3 um longest, all fixed | `scripts/check_slices.py` on final-8 and as a gate after every stage |
+| SRAM clock pins against their pin registers | 150 ps | 24 ps worst | `scripts/clock_report.py` on final-8 |
+| Layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1, supply pins on TopMetal1 | signoff-5 (routing) |
+| Routing, antennas | no violation | none | signoff-5 |
+| Static IR drop | 3% per rail | 0.061% at 68.9 mW, fed at the chip's TopMetal2 crossings | signoff-5 (power, ir) |
+| LVS | clean | clean | signoff-5 |
+| DRC, main deck | clean | clean | signoff-5 |
+| Equivalence, RTL against final netlist | proved | both proved | signoff-5 (equiv, rtl) |
+| Scan | 8 chains, shift at 25 MHz | 7 chains of 681 or 682 flops on clk_acq and 23 on hclk shift intact, every synchronizer flop at 0 and 1 | `scripts/scan_shift.py` on final-8 |
+| Four-state reset | no unknown output after reset | none on the RTL and the synthesized netlist | `scripts/four_state.sh` on final-8's synthesis |
 
 There is one level, so its flat timing is the level's own.
 
@@ -59,14 +58,19 @@ Closed: the specification, the reference model, the RTL at full size (two
 lanes, eight SRAMs), the bench, coverage and mutants, the flow to GDS with the
 flow's timing within a few ps of sign-off's, the slice registers through
 routing, the SRAM clock pins, the NWell spacing at the macros, the rtl check,
-the record of sign-off figures (`runs/signoff.csv`), the hand-off views and
-their test, and the project's own checks.
+the record of sign-off figures (`runs/signoff.csv`), sign-off itself (SIGNOFF
+PASS in signoff-5 on final-8), the hand-off views and their test, and the
+project's own checks.
 
-Open: the design is not signed off. `signoff/pending` lists the three items
-of signoff-3: setup in the twiddle table decode (-0.320 ns), three pins over
-the capacitance limit after the ECO's reroute, and the u_snap clock subtree's
-root buffer driving 16 branches. The hand-off views in `views/` come from
-final-4 and are not signed off (`views/README.rst`).
+Open:
+
+- The worst hold slack is +0.019 ns at the fast corner, a small margin to hand
+  over (`doc/handoff.rst`, Known limits).
+- final-8 was built with mixed thread counts (`views/README.rst`), so a clean
+  `make signoff` on the default 8 threads builds a different layout, whose own
+  sign-off has not been recorded here.
+- The flops that the tree builder leaves on branch nets are moved in the ECO
+  stage, not in the tree stage.
 
 ## Building and testing
 
