@@ -1,0 +1,70 @@
+Release 1.0
+===========
+
+Release 1.0 of the Fagersta-ACQ macro is final-8, the layout that the whole
+sign-off run signoff-5 signed off (SIGNOFF PASS at level acq, both modes, no
+row in the pending list). Its record is in `Closure, third pass <closure-2.rst>`_.
+The views in ``views/`` were written from final-8 by ``make views`` and tested
+there as run views-4. The chip's use of them is in the hand-off note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``acq.lef``
+     - 36,874
+     - ``e2ede3b114defb43847863af25dc00f618b961d2bd515157631bd32cb1447088``
+   * - ``acq.slow_1p08V_125C.lib``
+     - 129,570
+     - ``eac96fe46211a351558c04a11d7382f28b71a1e2ace209e336d24fb4c7ca5638``
+   * - ``acq.fast_1p32V_m40C.lib``
+     - 129,570
+     - ``f353edae25064ac65b0fedf81d657f2eee070424e6b711cd60de58b679fc1f17``
+   * - ``acq.v.gz``
+     - 1,258,213
+     - ``16aa8eca9a030e010e81da7f263255887a430e73823d1b4c3cf6b343831c8cb8``
+   * - ``acq_power.v.gz``
+     - 1,324,307
+     - ``3a6b9282a9ff2fa2ade2c6663b95e96179d8700ea9a210ec07368e7ca336844a``
+   * - ``acq.slow_1p08V_125C.spef.gz``
+     - 12,201,971
+     - ``1ba9cd26d8c1785be146575e2e99f489a024fa75446adeb729258fbf4d5251f2``
+   * - ``acq.fast_1p32V_m40C.spef.gz``
+     - 12,201,970
+     - ``0e68b92e718fda486ae48806a57313aea3dfc61942f2d87eb0be624fe3789d73``
+   * - ``acq.func.sdc``
+     - 86,247
+     - ``0ee39dd5a847433cd379d6132dc0342d30b6de80797e4d9ec7c74abb385543c8``
+   * - ``acq.shift.sdc``
+     - 87,132
+     - ``7263e720b5e1f5589771bdfcc53e9354b32ad17a0b4d62f6f5e8850db6497947``
+   * - ``acq.gds.gz``
+     - 8,282,493
+     - ``ebf6ae3782d4c41faea08a95a16d58a166cac4ca5460b6dfd12c33f1347e1bfb``
+
+The GDS is 58,484,472 bytes uncompressed, SHA-256
+``a7706c84c27f366a60711f8de5bcbda3034271abacd3361c0dfa0bfa3cad2759``.
+
+How final-8 was built
+---------------------
+
+Every stage ran the committed flow of commit 87dbcee, one stage after the
+other, in three build folders: global placement on 7 threads, the stages from
+placement to global routing (place-7, cts-7, groute-7) on 6, and routing
+(route-7), the ECO (eco-8) and the final stage on 8. The views were written
+and tested by ``make views``, and signoff-5 ran
+``signoff run signoff/acq.toml -j 14 -D build=build --record`` on them. The
+project's own checks of ``make signoff`` ran on the same database and passed.
+
+What the release does not include
+---------------------------------
+
+* A rebuild from a clean checkout on the default 8 threads gives another
+  layout, because the thread count of the placer and router changes their
+  results. Such a rebuild has its own sign-off figures, which are not part of
+  this release.
+* The worst hold slack inside the block is +0.019 ns at the fast corner.
+* The Liberty views carry no derate on their input checks and one delay for
+  each arc (hand-off note, Using the timing views).

@@ -72,6 +72,12 @@ Open:
 - The flops that the tree builder leaves on branch nets are moved in the ECO
   stage, not in the tree stage.
 
+## Release
+
+Release 1.0 is final-8 with the views in `views/`, signed off by signoff-5.
+Its files, their sizes and SHA-256 sums, and how it was built are in
+`runs/release-1.0.rst`. `CHANGELOG.md` lists what it contains.
+
 ## Building and testing
 
 The project needs these tools on the path: GNU Make, Python 3 with pytest,
