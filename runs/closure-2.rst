@@ -10,14 +10,19 @@ the capacitance limit after the ECO's full reroute, and one clock buffer over
 the fanout limit. This pass changed:
 
 * **Clock fanout.** flow/cts.tcl splits every clock net with more than eight
-  loads among copies of its driver, right after the tree builder. In every run
-  below it split one net, ``clknet_0_u_snap_clock`` (16 loads, two copies).
+  loads among copies of its driver, right after the tree builder. In cts-5, cts-6
+  and cts-7 it split one net, ``clknet_0_u_snap_clock`` (16 loads, two
+  copies).
 * **ECO repair of its own nets.** The ECO stage repaired on the extracted
   parasitics without any wire estimate for the nets that it changed itself
   (the repairer warns EST-0027 and falls back to wire-load models). It now
-  estimates from the global routes first and then reads the extracted files,
-  which stand for every unchanged net, and repairs capacitance and slew at
-  the 20% margins of the earlier stages instead of 10%.
+  takes placement estimates first and then reads the extracted files, which
+  stand for every unchanged net, and repairs capacitance and slew at the 20%
+  margins of the earlier stages instead of 10%. Estimates from the routed
+  block's guides stopped the repair (``RSZ-0074``, a guide that misses a pin),
+  and so did incremental global routing (``GRT-0703``), both in eco-5 on the
+  unfolded table. The stage therefore routes the block globally in full after
+  its repair, ahead of the full detailed route it already made.
 * **Setup margins.** The repair after the tree works to 0.4 ns, the repair at
   global route and the ECO to 0.3 ns. In final-4 the twiddle decode lost
   0.48 ns from global route to extraction and 0.36 ns to the ECO's reroute.
