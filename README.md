@@ -67,8 +67,9 @@ Open:
 - The worst hold slack is +0.019 ns at the fast corner, a small margin to hand
   over (`doc/handoff.rst`, Known limits).
 - final-8 was built with mixed thread counts (`views/README.rst`), so a clean
-  `make signoff` on the default 8 threads builds a different layout, whose own
-  sign-off has not been recorded here.
+  `make signoff` on the default 8 threads builds a different layout. Its
+  `rebuilt` check would then name the committed views, and its other figures
+  have not been recorded here.
 - The flops that the tree builder leaves on branch nets are moved in the ECO
   stage, not in the tree stage.
 
