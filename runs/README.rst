@@ -382,3 +382,12 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - 747,070
      - `Closure, third pass <closure-2.rst>`_
+   * - signoff-6
+     - release run on final-8, SIGNOFF PASS
+     - +0.810
+     - 0.000
+     - +0.019
+     - 0
+     - 0
+     - 747,070
+     - `Release 1.0 <release-1.0.rst>`_

@@ -47,6 +47,17 @@ there as run views-4. The chip's use of them is in the hand-off note.
 The GDS is 58,484,472 bytes uncompressed, SHA-256
 ``a7706c84c27f366a60711f8de5bcbda3034271abacd3361c0dfa0bfa3cad2759``.
 
+Release bars
+------------
+
+The release run signoff-6 (``signoff run signoff/acq.toml -j 6 --release`` on
+final-8 and the committed views and record) ended::
+
+    SIGNOFF PASS acq: 31 passed; not applicable: frozen, levels, faults
+
+Its record check held the main figures within 2% of ``runs/signoff.csv``
+(20 of 20 items).
+
 How final-8 was built
 ---------------------
 
