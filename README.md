@@ -75,7 +75,8 @@ Open:
 
 ## Release
 
-Release 1.0 is final-8 with the views in `views/`, signed off by signoff-5.
+Release 1.0 is final-8 with the views in `views/`, signed off by signoff-5,
+and the release run signoff-6 (`--release`) passes on it too.
 Its files, their sizes and SHA-256 sums, and how it was built are in
 `runs/release-1.0.rst`. `CHANGELOG.md` lists what it contains.
 
