@@ -391,3 +391,12 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - 747,070
      - `Release 1.0 <release-1.0.rst>`_
+   * - rebuild-1
+     - clean rebuild and sign-off run from commit 87dbcee, SIGNOFF PASS
+     - +0.810
+     - 0.000
+     - +0.019
+     - 0
+     - 0
+     - 747,070
+     - `Release 1.0 <release-1.0.rst>`_

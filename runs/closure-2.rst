@@ -268,8 +268,8 @@ Left open
   final-8, inside the 150 um limit. The full reroute of the ECO stage is the
   likely cause and was not traced.
 * final-8 was built with mixed thread counts (global placement on 7 threads,
-  placement to global route on 6, the rest on 8), so a rebuild at the default
-  8 threads may differ from it.
+  placement to global route on 6, the rest on 8). The clean rebuild rebuild-1
+  on 8 threads gave the same databases bit for bit (record Release 1.0).
 * 61 flops hung on branch nets of the tree until the ECO stage. The fix sits
   in the ECO stage, which works on the routed database, and not in the tree
   stage itself.

@@ -64,18 +64,36 @@ How final-8 was built
 Every stage ran the committed flow of commit 87dbcee, one stage after the
 other, in three build folders: global placement on 7 threads, the stages from
 placement to global routing (place-7, cts-7, groute-7) on 6, and routing
-(route-7), the ECO (eco-8) and the final stage on 8. The views were written
+(route-7), the ECO (eco-8) and the final stage on 8. The thread count made no
+difference to the result (Clean rebuild, below). The views were written
 and tested by ``make views``, and signoff-5 ran
 ``signoff run signoff/acq.toml -j 14 -D build=build --record`` on them. The
 project's own checks of ``make signoff`` ran on the same database and passed.
 
+Clean rebuild
+-------------
+
+Run rebuild-1 cloned commit 87dbcee into an empty folder and ran
+``make views`` and then ``make signoff`` on 8 threads, with the pending list
+and the record file of signoff-5 in its working tree. Every stage database
+from synthesis to the final one equals that of final-8 bit for bit, and so do
+the LEF, both Liberty files, both netlists and both SDC files. The SPEF files
+differ only in the date of their header, and the GDS only in its time stamps.
+Its whole sign-off run, ``make signoff`` with ``signoff run -j 8``, ended::
+
+    SIGNOFF PASS acq: 30 passed; not applicable: lock, frozen, levels, faults
+
+The lock check had nothing to compare there, because the folder had no copy
+of the locked files beside it. Its record check held the figures within 2% of
+signoff-5's (20 of 20 items).
+The project's own checks in ``make signoff`` (``check_floorplan.py``,
+``check_slices.py``, ``clock_report.py``, ``scan_shift.py`` and
+``four_state.sh``) passed on the rebuilt database, and the target ended
+without error.
+
 What the release does not include
 ---------------------------------
 
-* A rebuild from a clean checkout on the default 8 threads gives another
-  layout, because the thread count of the placer and router changes their
-  results. Such a rebuild has its own sign-off figures, which are not part of
-  this release.
 * The worst hold slack inside the block is +0.019 ns at the fast corner.
 * The Liberty views carry no derate on their input checks and one delay for
   each arc (hand-off note, Using the timing views).

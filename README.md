@@ -62,14 +62,15 @@ the record of sign-off figures (`runs/signoff.csv`), sign-off itself (SIGNOFF
 PASS in signoff-5 on final-8), the hand-off views and their test, and the
 project's own checks.
 
+A clean rebuild from commit 87dbcee on 8 threads (run rebuild-1, `make views`
+and then `make signoff` in a fresh clone) gave final-8's databases bit for bit
+and the same views, and its whole sign-off run ended SIGNOFF PASS, with the
+lock check not applicable in that folder (`runs/release-1.0.rst`).
+
 Open:
 
 - The worst hold slack is +0.019 ns at the fast corner, a small margin to hand
   over (`doc/handoff.rst`, Known limits).
-- final-8 was built with mixed thread counts (`views/README.rst`), so a clean
-  `make signoff` on the default 8 threads builds a different layout. Its
-  `rebuilt` check would then name the committed views, and its other figures
-  have not been recorded here.
 - The flops that the tree builder leaves on branch nets are moved in the ECO
   stage, not in the tree stage.
 
