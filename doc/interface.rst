@@ -303,8 +303,17 @@ ignore writes. Writes to read-only fields are ignored.
      - 0
      - A search is in progress
 
-Status bits cross from ``clk_acq`` through two-flop synchronizers, so they lag
-by up to three ``hclk`` cycles.
+A read takes its word at the end of its address phase, from the registers'
+next state, so a write whose data phase ends on the same edge is already in
+it, byte lanes included, and ``hrdata`` leaves from a register. Outside the
+data phase of a read, ``hrdata`` reads 0.
+
+Status bits cross from ``clk_acq`` through two-flop synchronizers, and a read
+takes them from the synchronizer outputs, so a status change can take up to
+four ``hclk`` cycles to reach a read. Counting the rising ``hclk`` edges after
+the change, a read whose data phase ends at the fourth of them or later
+returns the new value. Release 1.0 selected the word in the data phase and
+took three.
 
 Configuration copy
 ------------------
@@ -327,7 +336,7 @@ Resets
 ``rst_acq_n`` alone drops the search in progress and the result queue. While it
 is low, and until the first configuration copy after its release has arrived,
 ``cm_req_ready`` and ``cm_res_valid`` are low and ``STATUS.ENGINE_READY`` reads
-0. The engine's acknowledge synchronizer resets to 1, so after the release the
+0. ``STATUS.BUSY`` also falls when ``rst_acq_n`` is asserted. The engine's acknowledge synchronizer resets to 1, so after the release the
 engine waits for the ``hclk`` side to show a low acknowledge before it raises
 its request. A stale acknowledge from before the reset is therefore never
 taken as a copy.
