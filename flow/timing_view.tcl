@@ -61,6 +61,8 @@ if {$::env(VIEW) eq "liberty"} {
     set channel [open $path w]
     puts -nonewline $channel $text
     close $channel
+
+    source flow/input_ocv.tcl
 } else {
     write_sdc -no_timestamp $out_dir/$design.$::env(MODE).sdc
 }

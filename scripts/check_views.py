@@ -24,11 +24,6 @@ PORT_CLOCKS = [
     ("clk_acq", "smp_* cm_* rst_acq_n " + " ".join(f"scan_in[{chain}] scan_out[{chain}]" for chain in range(7))),
     ("hclk", "hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hreadyout hrdata[*] hresp scan_in[7] scan_out[7]"),
 ]
-# The AHB read data leave through the read multiplexer, whose shortest path is
-# much shorter than its longest. A Liberty arc holds one delay, the longest, so
-# the view's hold slack at these outputs is too high. They are printed, not held
-# to the tolerance.
-ONE_DELAY = re.compile(r"hrdata\[\d+\]")
 OUTPUTS = re.compile(r"cm_req_ready|cm_res_valid|cm_res_data\[\d+\]|hreadyout|hrdata\[\d+\]|hresp|scan_out\[\d\]")
 CONSTRAINTS = """
 create_clock -name clk_acq -period 9.43 [get_ports clk_acq]
@@ -102,7 +97,9 @@ def read_lef(path):
         for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s*RECT[^;]*;\n)+)", body):
             for rect in re.findall(r"RECT\s+([^;]*);", rects):
                 shapes.append((layer, tuple(round(float(value) * 1000) for value in rect.split())))
-        pins[match.group(1)] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+        antenna = {(kind, layer or None): float(value) for kind, value, layer in
+                   re.findall(r"^\s*(ANTENNA\w+)\s+([-0-9.]+)(?:\s+LAYER\s+(\S+))?\s*;", body, re.M)}
+        pins[match.group(1)] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes, "antenna": antenna}
     obstruction = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
     obstructed = {}
     if obstruction:
@@ -119,10 +116,8 @@ def edge_of(box, width, height):
     return sides[0] if len(sides) == 1 else None
 
 
-def check_abstract(lef_path, gds_path):
+def check_abstract(lef_path, gds_path, layout):
     (width, height), pins, obstructed = read_lef(lef_path)
-    layout = kdb.Layout()
-    layout.read(gds_path)
     top = layout.top_cell()
     if layout.dbu != 0.001:
         stop(f"{gds_path} has a database unit of {layout.dbu}, expected 0.001")
@@ -193,7 +188,159 @@ def check_abstract(lef_path, gds_path):
     top_metal2 = layout.find_layer(GDS_LAYERS["TopMetal2"], 0)
     drawn = 0 if top_metal2 is None else sum(1 for _ in top.begin_shapes_rec(top_metal2).each())
     check(drawn == 0, f"the GDS has {drawn} shapes on TopMetal2")
-    return sorted(pins)
+    return pins
+
+
+# ANTENNA FIGURES
+# The kit's rules are area ratios on every metal and via layer, on the OXIDE1
+# model alone, so each signal pin must give the area of the block's metal and
+# cuts on its net for each layer, the gate area that the net reaches and the
+# diffusion on it. Metal and cuts are traced here in the GDS, from the pin
+# through the block's own wiring with every cell of the kit left out. Gate and
+# diffusion areas are those of the kit LEF for the cells on the pin's net in
+# the database, the largest entry of each cell pin.
+CUT_LAYERS = {"Via1": 19, "Via2": 29, "Via3": 49, "Via4": 66, "TopVia1": 125, "TopVia2": 133}
+STACK = [("Metal1", "Via1", "Metal2"), ("Metal2", "Via2", "Metal3"), ("Metal3", "Via3", "Metal4"),
+         ("Metal4", "Via4", "Metal5"), ("Metal5", "TopVia1", "TopMetal1"), ("TopMetal1", "TopVia2", "TopMetal2")]
+AREA_TOLERANCE = 0.0001    # um2, the last digit that the LEF gives
+TRACE_MARGIN = 100.0       # um around the pin, widened while a net reaches the window's edge
+NETS = """
+source flow/settings.tcl
+read_db %s
+set channel [open %s w]
+foreach lef [concat [list $cell_lef] $macro_lefs] {
+    puts $channel "lef $lef"
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    puts $channel "pin [$bterm getName]"
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            puts $channel "cell [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+        }
+    }
+}
+close $channel
+"""
+
+
+def kit_pins(paths):
+    pins, macros = {}, set()
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1\b", text, re.M | re.S):
+            macros.add(macro.group(1))
+            for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\b", macro.group(2), re.M | re.S):
+                body = pin.group(2)
+                if "OXIDE2" in body:
+                    stop(f"{path}: {macro.group(1)}/{pin.group(1)} has an OXIDE2 model, which this check does not read")
+                gate = max((float(value) for value in re.findall(r"ANTENNAGATEAREA\s+([0-9.]+)", body)), default=0.0)
+                diffusion = max((float(value) for value in re.findall(r"ANTENNADIFFAREA\s+([0-9.]+)", body)), default=0.0)
+                pins[(macro.group(1), pin.group(1))] = (gate, diffusion)
+    if not pins:
+        stop(f"no cell pins in {', '.join(paths)}")
+    return pins, macros
+
+
+def trace(layout, kit_cells, layer, box):
+    top = layout.top_cell()
+    indexes = {name: layout.find_layer(number, 0) for name, number in {**GDS_LAYERS, **CUT_LAYERS}.items()}
+    margin = round(TRACE_MARGIN / layout.dbu)
+    while True:
+        window = box.enlarged(margin, margin)
+        shapes = {}
+        for name, index in indexes.items():
+            shapes[name] = kdb.Region()
+            if index is not None:
+                shapes_in_window = top.begin_shapes_rec_touching(index, window)
+                shapes_in_window.unselect_cells(kit_cells)
+                shapes[name] = kdb.Region(shapes_in_window).merged()
+        net = {name: kdb.Region() for name in shapes}
+        net[layer] = shapes[layer].interacting(kdb.Region(box))
+        grown = True
+        while grown:
+            grown = False
+            for lower, cut, upper in STACK:
+                net[cut] = (shapes[cut].interacting(net[lower]) + shapes[cut].interacting(net[upper])).merged()
+                for metal in (lower, upper):
+                    reached = (net[metal] + shapes[metal].interacting(net[cut])).merged()
+                    if reached.area() > net[metal].area():
+                        net[metal] = reached
+                        grown = True
+        reach = kdb.Box()
+        for region in net.values():
+            reach += region.bbox()
+        edge = round(1.0 / layout.dbu)
+        if reach.inside(window.enlarged(-edge, -edge)) or top.bbox().inside(window):
+            return {name: region.area() * layout.dbu ** 2 for name, region in net.items() if not region.is_empty()}
+        margin *= 4
+
+
+def check_antennas(pins, layout, database, work, root):
+    nets_path = os.path.join(os.path.abspath(work), "nets.txt")
+    nets_tcl = os.path.join(work, "nets.tcl")
+    with open(nets_tcl, "w") as channel:
+        channel.write(NETS % (os.path.abspath(database), nets_path))
+    run(["openroad", "-exit", "-no_init", "-no_splash", nets_tcl], os.path.join(work, "nets.log"), root)
+    lefs, cells, pin = [], {}, None
+    for line in open(nets_path):
+        words = line.split()
+        if len(words) == 2 and words[0] == "lef":
+            lefs.append(words[1])
+        elif len(words) == 2 and words[0] == "pin":
+            pin = words[1]
+            cells[pin] = []
+        elif len(words) == 3 and words[0] == "cell" and pin:
+            cells[pin].append((words[1], words[2]))
+        else:
+            stop(f"{nets_path}: unreadable line {line.strip()!r}")
+    kit, kit_macros = kit_pins(lefs)
+    kit_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name in kit_macros]
+
+    signal = {name: pin for name, pin in pins.items() if pin["use"] == "SIGNAL"}
+    check(set(signal) == set(cells), f"the LEF's {len(signal)} signal pins are the database's {len(cells)}")
+    wrong, ratios = [], []
+    for name in sorted(set(signal) & set(cells)):
+        if len(signal[name]["shapes"]) != 1:
+            check(False, f"pin {name}: no single shape to trace its net from")
+            wrong.append(name)
+            continue
+        layer, rect = signal[name]["shapes"][0]
+        expected = {("ANTENNAPARTIALCUTAREA" if traced in CUT_LAYERS else "ANTENNAPARTIALMETALAREA", traced): area
+                    for traced, area in trace(layout, kit_cells, layer, kdb.Box(*rect)).items()}
+        missing = [f"{master}/{terminal}" for master, terminal in cells[name] if (master, terminal) not in kit]
+        if missing:
+            check(False, f"pin {name}: the kit LEF has no pin {', '.join(missing)}")
+            wrong.append(name)
+            continue
+        gate = sum(kit[key][0] for key in cells[name])
+        diffusion = sum(kit[key][1] for key in cells[name])
+        if diffusion > 0:
+            expected[("ANTENNADIFFAREA", None)] = diffusion
+        if gate > 0:
+            expected[("ANTENNAGATEAREA", None)] = gate
+            metal = sum(area for (kind, _), area in expected.items() if kind == "ANTENNAPARTIALMETALAREA")
+            ratios.append((metal / gate, name))
+        given = signal[name]["antenna"]
+        differences = []
+        for key in sorted(set(expected) | set(given), key=str):
+            if key in expected and key in given and abs(expected[key] - given[key]) <= AREA_TOLERANCE:
+                continue
+            layout_figure = f"{expected[key]:.4f}" if key in expected else "none"
+            lef_figure = f"{given[key]:.4f}" if key in given else "none"
+            differences.append(f"{key[0]}{' ' + key[1] if key[1] else ''} {layout_figure} in the layout, {lef_figure} in the LEF")
+        if differences:
+            wrong.append(name)
+            if len(wrong) <= 8:
+                check(False, f"pin {name}: {'; '.join(differences[:4])}")
+    check(not wrong, f"{len(signal) - len(wrong)} of {len(signal)} signal pins give exactly the antenna figures "
+                     f"of their nets (within {AREA_TOLERANCE} um2){': ' + ', '.join(wrong[:6]) if wrong else ''}")
+    if ratios:
+        ratio, name = max(ratios)
+        print(f"      {len(ratios)} pins reach a gate, the highest metal area per gate area inside is {ratio:.1f} ({name})")
 
 
 # TIMING
@@ -244,9 +391,8 @@ def top_netlist(lib_path, path):
     return cell
 
 
-def compare(corner, flat, view, outputs_only, label):
-    keys = [key for key in sorted(flat) if (not outputs_only or key[0] in outputs_only)
-            and not (ONE_DELAY.fullmatch(key[0]) and key[1] == "min")]
+def compare(corner, flat, view, names, label):
+    keys = [key for key in sorted(flat) if key[0] in names]
     worst, untimed, extra = 0.0, [], []
     for key in keys:
         if key not in view:
@@ -268,14 +414,6 @@ def compare(corner, flat, view, outputs_only, label):
     check(worst <= TOLERANCE_PS, f"{corner} {label}: {timed} port slacks from the view lie within {worst:.1f} ps "
                                  f"of flat timing (at most {TOLERANCE_PS:.0f})")
     return timed
-
-
-def optimism(flat, view, keep):
-    worst = 0.0
-    for key in flat:
-        if keep(key) and flat[key] is not None and view.get(key) is not None:
-            worst = max(worst, (view[key] - flat[key]) * 1000)
-    return worst
 
 
 def time_ports(corner, views, database, work, root):
@@ -310,20 +448,24 @@ def time_ports(corner, views, database, work, root):
     run(["sta", "-no_init", "-no_splash", "-exit", top_tcl], os.path.join(folder, "top.log"), root)
 
     # COMPARISON
-    # write_timing_model leaves out the derates, so the view is held to the
-    # block's nominal timing in full. With the chip's derates on the macro, its
-    # delay arcs (clock insertion, clock to output) derate like the block's
-    # cells, but its setup and hold arcs do not. Derated, only the outputs are
-    # held to the tolerance, and the inputs' optimism is printed.
+    # The view's delay arcs (clock insertion, clock to output) derate in the
+    # chip like the block's own cells, so the outputs are held to nominal and
+    # to derated flat timing. The setup and hold arcs of the inputs do not
+    # derate in the chip and carry the block's OCV instead, so the inputs are
+    # held to derated flat timing, with and without derates on the view.
     slacks = {name: read_slacks(path) for name, path in results.items()}
     outputs = {key[0] for key in slacks["block"] if OUTPUTS.fullmatch(key[0])}
+    inputs = {key[0] for key in slacks["block"]} - outputs
     print(f"      {len(slacks['block']) // 2} ports, cell {cell}")
-    compare(corner, slacks["block"], slacks["top"], None, "nominal")
+    compare(corner, slacks["block"], slacks["top"], outputs, "nominal outputs")
     compare(corner, slacks["block_derated"], slacks["top_derated"], outputs, "derated outputs")
-    one_delay = optimism(slacks["block"], slacks["top"], lambda key: ONE_DELAY.fullmatch(key[0]) and key[1] == "min")
-    inputs = optimism(slacks["block_derated"], slacks["top_derated"], lambda key: key[0] not in outputs)
-    print(f"note: {corner} hrdata hold slack from the view is up to {one_delay:.1f} ps above flat timing")
-    print(f"note: {corner} derated input slacks from the view are up to {inputs:.1f} ps above flat timing")
+    compare(corner, slacks["block_derated"], slacks["top"], inputs, "inputs, view without derates against derated flat timing")
+    compare(corner, slacks["block_derated"], slacks["top_derated"], inputs, "derated inputs")
+    carried = max(((slacks["block"][key] - slacks["top"][key]) * 1000 for key in slacks["block"]
+                   if key[0] in inputs and slacks["block"][key] is not None and slacks["top"].get(key) is not None),
+                  default=0.0)
+    print(f"note: {corner} the view's input slacks lie up to {carried:.1f} ps below nominal flat timing, "
+          "the block's OCV that they carry")
 
 
 def main():
@@ -343,7 +485,13 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
 
     print(f"LEF against GDS, {arguments.views}")
-    lef_pins = check_abstract(os.path.join(arguments.views, "acq.lef"), os.path.join(arguments.views, "acq.gds.gz"))
+    gds_path = os.path.join(arguments.views, "acq.gds.gz")
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    pins = check_abstract(os.path.join(arguments.views, "acq.lef"), gds_path, layout)
+    lef_pins = sorted(pins)
+    print("Antenna figures of the LEF against the layout and the database")
+    check_antennas(pins, layout, arguments.db, arguments.work, root)
     for corner in arguments.corners:
         lib = os.path.join(arguments.views, f"acq.{corner}.lib")
         if os.path.isfile(lib):
