@@ -32,13 +32,14 @@ define digest
 endef
 
 define timed
+	@mkdir -p $(@D)
 	@echo "$(1) started"
 	@start=$$(date +%s); \
 	$(2) > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts route eco final views check-views signoff picture check-floorplan early ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco views check-views signoff picture check-floorplan early ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -166,7 +167,7 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/slices.rpt FORCE
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(OPENROAD) flow/eco.tcl)
 
-eco: $(BUILD)/eco/slices.rpt
+repair: $(BUILD)/eco/slices.rpt
 
 # FINAL VIEWS AND GDS
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/slices.rpt FORCE
@@ -180,45 +181,98 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 
 final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/slices.rpt
 
+# RELEASE 1.1 ECO
+# The patches in eco/ are applied to a copy of rtl/, tb/ and design.json under
+# $(ECO_SRC). $(ECO_BUILD)/design.json is that copy with the paths of the
+# patched files.
+ECO_BUILD := $(BUILD)/eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_BUILD)/design.json: design.json $(RTL_FILES) $(RTL_HEADERS) $(wildcard tb/*.sv) $(ECO_PATCHES)
+	@rm -rf $(ECO_SRC) $@
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
+	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"rtl"#"$(ECO_SRC)/rtl"#' -e 's#"tb/#"$(ECO_SRC)/tb/#' \
+	    $(ECO_SRC)/design.json > $@
+
+eco-design: $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/synth/inputs.sha: $(ECO_BUILD)/design.json FORCE
+	$(call digest,$(ECO_BUILD)/design.json $(ECO_RTL_FILES) $(ECO_SRC)/rtl/*.svh flow/synth.tcl flow/abc.script $(SETTINGS))
+
+$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha
+	$(call timed,synth,STAGE_DIR=$(@D) RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE=$(ECO_SRC)/rtl $(YOSYS) -c flow/synth.tcl)
+
+eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
+
+# The ECO starts from the released database, final-8, and changes only the
+# cells and nets of the read path (flow/eco1.py). Its final stage and GDS are
+# the release's own scripts.
+$(ECO_BUILD)/route/inputs.sha: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/synth/$(DESIGN).v FORCE
+	$(call digest,$(BUILD)/final/inputs.sha $(ECO_BUILD)/synth/inputs.sha flow/eco1.py flow/held_shapes.py flow/extract.tcl flow/rc.tcl flow/constraints.tcl $(SDC) $(SETTINGS))
+
+$(ECO_BUILD)/route/$(DESIGN).odb: $(ECO_BUILD)/route/inputs.sha
+	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/final/$(DESIGN).odb NETLIST=$(ECO_BUILD)/synth/$(DESIGN).v \
+	    KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(OPENROAD_PYTHON) flow/eco1.py)
+
+$(ECO_BUILD)/final/inputs.sha: $(ECO_BUILD)/route/slices.rpt FORCE
+	$(call digest,$(ECO_BUILD)/route/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+
+$(ECO_BUILD)/final/$(DESIGN).odb: $(ECO_BUILD)/final/inputs.sha
+	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(ECO_BUILD)/route/$(DESIGN).odb $(OPENROAD) flow/final.tcl)
+
+$(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/$(DESIGN).odb
+	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(ECO_BUILD)/final/$(DESIGN).def $@)
+
+eco: $(ECO_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/slices.rpt
+
 # HAND-OFF VIEWS
-# The views are written under $(BUILD)/views from the final database, tested
-# there as a chip would use them, and only then copied into views/, where they
-# are committed. A whole sign-off run compares the two ([[rebuilt]]).
+# The views of the latest release, 1.1, are written under $(BUILD)/views from
+# the ECO's final database, tested there as a chip would use them, and only
+# then copied into views/, where they are committed. A whole sign-off run of
+# the ECO compares the two ([[rebuilt]]).
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_BUILD := $(BUILD)/views
+VIEW_FINAL := $(ECO_BUILD)/final
 VIEW_FILES := $(DESIGN).lef $(DESIGN).gds.gz $(DESIGN).v.gz $(DESIGN)_power.v.gz \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef.gz) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).sdc)
-TIMING_VIEW_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/timing_view.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
-CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --db $(BUILD)/final/$(DESIGN).odb --work $(BUILD)/checks/views
+TIMING_VIEW_INPUTS := $(VIEW_FINAL)/$(DESIGN).odb flow/timing_view.tcl flow/input_ocv.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --db $(VIEW_FINAL)/$(DESIGN).odb --work $(BUILD)/checks/views
 
 # flow/final.tcl writes the SPEF of each corner beside the database.
-$(BUILD)/final/$(DESIGN).%.spef: $(BUILD)/final/$(DESIGN).odb ;
+$(VIEW_FINAL)/$(DESIGN).%.spef: $(VIEW_FINAL)/$(DESIGN).odb ;
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_FINAL)/$(DESIGN).$(corner).spef)
 
-$(VIEW_BUILD)/$(DESIGN).lef $(VIEW_BUILD)/$(DESIGN).v $(VIEW_BUILD)/$(DESIGN)_power.v &: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(SETTINGS)
+# The abstract gets the antenna figures of each signal pin from the database.
+$(VIEW_BUILD)/$(DESIGN).lef $(VIEW_BUILD)/$(DESIGN).v $(VIEW_BUILD)/$(DESIGN)_power.v &: $(VIEW_FINAL)/$(DESIGN).odb flow/views.tcl flow/pin_antennas.py $(SETTINGS)
 	$(call timed,abstract,STAGE_DIR=$(@D) INPUT_DB=$< $(OPENROAD) flow/views.tcl)
+	$(call timed,antennas,$(OPENROAD_PYTHON) flow/pin_antennas.py $< $(@D)/$(DESIGN).lef)
 
 # The Liberty views are written in mode func, one corner a session.
-$(VIEW_BUILD)/$(DESIGN).%.lib: $(BUILD)/final/$(DESIGN).%.spef $(TIMING_VIEW_INPUTS)
+$(VIEW_BUILD)/$(DESIGN).%.lib: $(VIEW_FINAL)/$(DESIGN).%.spef $(TIMING_VIEW_INPUTS)
 	$(call timed,liberty-$*,CORNER=$* MODE=func VIEW=liberty ACQ_NO_DRIVER=1 SPEF=$< \
-	    STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) flow/timing_view.tcl)
+	    STAGE_DIR=$(@D) INPUT_DB=$(VIEW_FINAL)/$(DESIGN).odb $(OPENROAD) flow/timing_view.tcl)
 
-$(VIEW_BUILD)/$(DESIGN).%.sdc: $(BUILD)/final/$(DESIGN).slow_1p08V_125C.spef $(TIMING_VIEW_INPUTS)
+$(VIEW_BUILD)/$(DESIGN).%.sdc: $(VIEW_FINAL)/$(DESIGN).slow_1p08V_125C.spef $(TIMING_VIEW_INPUTS)
 	$(call timed,sdc-$*,CORNER=slow_1p08V_125C MODE=$* VIEW=sdc SPEF=$< \
-	    STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) flow/timing_view.tcl)
+	    STAGE_DIR=$(@D) INPUT_DB=$(VIEW_FINAL)/$(DESIGN).odb $(OPENROAD) flow/timing_view.tcl)
 
 $(VIEW_BUILD)/%.v.gz: $(VIEW_BUILD)/%.v
 	gzip -n -c $< > $@
 
-$(VIEW_BUILD)/$(DESIGN).%.spef.gz: $(BUILD)/final/$(DESIGN).%.spef
+$(VIEW_BUILD)/$(DESIGN).%.spef.gz: $(VIEW_FINAL)/$(DESIGN).%.spef
 	@mkdir -p $(@D)
 	gzip -n -c $< > $@
 
 # A compressed GDS over 50 MB is too large to commit, so make stops there. The
 # GDS would then be left out of views/, made again from the committed sources,
 # and given with its size and SHA-256 in the release record.
-$(VIEW_BUILD)/$(DESIGN).gds.gz: $(BUILD)/final/$(DESIGN).gds
+$(VIEW_BUILD)/$(DESIGN).gds.gz: $(VIEW_FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	gzip -n -c $< > $@
 	@size=$$(stat -c %s $@); if (( size > 50000000 )); then \
@@ -229,19 +283,28 @@ views: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
 	@mkdir -p views
 	cp $^ views/
 
-check-views: $(BUILD)/final/$(DESIGN).odb
+check-views: $(VIEW_FINAL)/$(DESIGN).odb
 	$(CHECK_VIEWS) views
 
 # SIGN-OFF
-# Every check runs, and the target fails if any of them failed.
-signoff: $(BUILD)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+# Release 1.0 is signed off on final-8 and release 1.1 on the ECO's database,
+# each with the project's own checks. Every check runs, and the target fails
+# if any of them failed.
+define own_checks
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(1)/$(DESIGN).odb || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_slices.py $(1)/$(DESIGN).odb || status=1; \
+	$(OPENROAD_PYTHON) scripts/clock_report.py $(1)/$(DESIGN).odb $(1)/$(DESIGN).spef || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(1)/$(DESIGN).odb --work $(3)/scan_shift || status=1; \
+	FOUR_STATE_WORK=$(3)/four_state scripts/four_state.sh $(2) || status=1;
+endef
+
+signoff: $(BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/final/$(DESIGN).odb || status=1; \
-	$(OPENROAD_PYTHON) scripts/check_slices.py $(BUILD)/final/$(DESIGN).odb || status=1; \
-	$(OPENROAD_PYTHON) scripts/clock_report.py $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/final/$(DESIGN).odb --work $(BUILD)/checks/scan_shift || status=1; \
-	FOUR_STATE_WORK=$(BUILD)/checks/four_state scripts/four_state.sh $(BUILD)/synth/$(DESIGN).v || status=1; \
+	$(call own_checks,$(BUILD)/final,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/checks) \
+	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-eco1 || status=1; \
+	$(call own_checks,$(ECO_BUILD)/final,$(ECO_BUILD)/synth/$(DESIGN).v,$(ECO_BUILD)/checks) \
+	$(CHECK_VIEWS) $(VIEW_BUILD) || status=1; \
 	exit $$status
 
 # CHECKS
@@ -252,8 +315,9 @@ early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/place/$(DESIGN).odb
 
 # CONTINUOUS INTEGRATION
-ci: model-test
+ci: model-test eco-design
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j 8 -D build=$(BUILD) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
