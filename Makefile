@@ -295,15 +295,15 @@ define own_checks
 	$(OPENROAD_PYTHON) scripts/check_slices.py $(1)/$(DESIGN).odb || status=1; \
 	$(OPENROAD_PYTHON) scripts/clock_report.py $(1)/$(DESIGN).odb $(1)/$(DESIGN).spef || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(1)/$(DESIGN).odb --work $(3)/scan_shift || status=1; \
-	FOUR_STATE_WORK=$(3)/four_state scripts/four_state.sh $(2) || status=1;
+	FOUR_STATE_WORK=$(3)/four_state FOUR_STATE_DESIGN=$(4) scripts/four_state.sh $(2) || status=1;
 endef
 
 signoff: $(BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(call own_checks,$(BUILD)/final,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/checks) \
+	$(call own_checks,$(BUILD)/final,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/checks,design.json) \
 	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-eco1 || status=1; \
-	$(call own_checks,$(ECO_BUILD)/final,$(ECO_BUILD)/synth/$(DESIGN).v,$(ECO_BUILD)/checks) \
+	$(call own_checks,$(ECO_BUILD)/final,$(ECO_BUILD)/synth/$(DESIGN).v,$(ECO_BUILD)/checks,$(ECO_BUILD)/design.json) \
 	$(CHECK_VIEWS) $(VIEW_BUILD) || status=1; \
 	exit $$status
 

@@ -17,3 +17,21 @@ acq,setup_slack_ns,0.81027
 acq,synth_cells,46552
 acq,timed_endpoints,22455
 acq,wire_length_um,2.56435e+06
+acq-eco1,bench_capture_cycles,105972
+acq-eco1,bench_cycles,485288
+acq-eco1,bench_pair_cycles,13399
+acq-eco1,bench_prn_cycles,189658
+acq-eco1,cell_area_um2,748389
+acq-eco1,core_area_um2,4.42118e+06
+acq-eco1,die_area_um2,4.51546e+06
+acq-eco1,excepted_endpoints,42
+acq-eco1,exceptions,8
+acq-eco1,hold_slack_ns,0.019214
+acq-eco1,max_delays_ns,9.43
+acq-eco1,period_ns,9.43
+acq-eco1,power_mw,68.902
+acq-eco1,search_cycles,6.17506e+06
+acq-eco1,setup_slack_ns,0.811724
+acq-eco1,synth_cells,46600
+acq-eco1,timed_endpoints,22521
+acq-eco1,wire_length_um,2.57236e+06

@@ -31,7 +31,11 @@ sram_models=(
     "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
-for macro in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'); do
+# FOUR_STATE_DESIGN names another design file, such as an ECO's patched copy.
+design=${FOUR_STATE_DESIGN:-design.json}
+[ -f "$design" ] || fail "no design file $design"
+include=$(python3 -c 'import json, sys; print(" ".join("-I" + path for path in json.load(open(sys.argv[1]))["inc"]))' "$design")
+for macro in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$design"); do
     sram_models+=("$sram_dir/$macro.v")
 done
 for file in "${sram_models[@]}" "$cell_dir/sg13g2_stdcell.v" "$cell_dir/sg13g2_udp.v"; do
@@ -47,7 +51,7 @@ simulate() {
     shift
     local log=$work/$name.log
     echo "running $name"
-    iverilog -g2012 -DFUNCTIONAL -Irtl -s four_state_tb -o "$work/$name.vvp" \
+    iverilog -g2012 -DFUNCTIONAL $include -s four_state_tb -o "$work/$name.vvp" \
         tests/four_state/four_state_tb.sv "$@" "${sram_models[@]}" >"$work/$name.compile.log" 2>&1 \
         || { grep -v "sorry: \(ifnone\|constant selects\)" "$work/$name.compile.log" | tail -20; \
              fail "$name: iverilog failed, see $work/$name.compile.log"; }
@@ -61,7 +65,7 @@ simulate() {
 }
 
 # RTL
-read -r -a rtl_files <<<"$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+read -r -a rtl_files <<<"$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")"
 simulate rtl "${rtl_files[@]}" "$cell_dir/sg13g2_stdcell.v" "$cell_dir/sg13g2_udp.v"
 
 # SYNTHESIZED NETLIST

@@ -136,3 +136,33 @@ except = ["u_ahb.id_read_q", "u_ahb.config_read_q", "u_ahb.status_read_q",
     "_45338_", "_45340_", "_45341_", "_45342_", "_69256_", "_81176_", "_81177_", "_81178_", "_81180_",
     "_81181_", "_81182_", "_81183_", "_81184_", "_81185_", "_81186_", "place10672"]
 reason = "the read-select registers and the read multiplexer that only they and the old hrdata path used are removed by the ECO"
+
+# Every released cell keeps its master and place.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# What the change needs: the 91 gates of the new registers' fan-in cones as
+# synthesized, the 14 registers, a clock leaf, a reset and a scan enable
+# buffer for each group of at most 8 registers (6), and the antenna diodes
+# that the stage places beside the pins it reports (2 in the ECO run).
+[[goal]]
+figure = "cells_added"
+max = 113
+
+# The three read-select registers and the 25 gates of the read multiplexer.
+[[goal]]
+figure = "cells_removed"
+max = 28
+
+# The nets that the stage removes (28), renames (the 14 hrdata port nets,
+# counted once removed and once added) or routes (165: the new nets, the nets
+# whose pins changed, and 9 neighbours whose wires crossed the pins of new
+# cells), and not one more.
+[[goal]]
+figure = "nets_rerouted"
+max = 221
