@@ -6,7 +6,9 @@ through it: ordinary searches, limits, errors, resets of one domain, and the
 timing and area budgets. The table keeps each fault that could be shown, the
 fix that went into the plan, and the test or run that covers it. Rows R1 to R10
 come from the first review of the plan, rows R11 to R13 from a second reading of
-the plan and the requirements. The status column says what has run so far.
+the plan and the requirements, and rows E1 to E3 from the review of the plan of
+release 1.1, the ECO that reads AHB data from a register. The status column
+says what has run so far.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +136,38 @@ the plan and the requirements. The status column says what has run so far.
      - every bench run compares against the model, whose sample table is
        typed from the interface
      - passes in sign-off's bench check
+   * - E1
+     - About 14 new read-data registers hung on one existing ``hclk`` leaf
+       give it 14 or more clock sinks against the fanout limit of 8. A repair
+       of only what the ECO touched does not buffer clock nets, and the late
+       leaf moves the mean ``hclk`` arrival that every AHB port delay refers
+       to.
+     - high
+     - The new registers get leaf buffers of their own, of the tree's type,
+       at most 8 registers each, driven from the net that feeds the AHB
+       leaves and placed amid their registers.
+     - sign-off's fanout and clock slew checks on the ECO database, and the
+       mean ``hclk`` arrival before and after
+     - two leaf buffers of 7 registers each; fanout and clock slew (46.3 ps) pass in signoff-7; mean ``hclk`` arrival 0.374 ns at slow, 0.351 ns in release 1.0
+   * - E2
+     - ``id_read_q``, ``config_read_q`` and ``status_read_q`` stay in chain 7
+       after the change, because each still drives the next scan input, so a
+       sweep of dead gates keeps them and the equivalence checks find three
+       registers without a partner.
+     - medium
+     - The ECO removes them and joins chain 7 across them. The new registers
+       join the chain, which holds 23 less 3 plus 14 flops.
+     - sign-off's equiv and rtl checks on the ECO database, and
+       ``scripts/scan_shift.py`` through chain 7
+     - equiv and rtl pass in signoff-7; chain 7 shifts 34 flops intact in ``scan_shift.py``
+   * - E3
+     - With the read word registered at the end of the address phase from
+       the synchronizer outputs, a status change reaches the master one
+       ``hclk`` cycle later than in release 1.0, four cycles instead of the
+       three that the interface note promised.
+     - medium
+     - The interface note states a lag of up to four ``hclk`` cycles, and the
+       hand-off note lists it as a change of release 1.1.
+     - bench run ``test=status_lag`` on the patched RTL, which checks the
+       four-cycle bound and fails when held to three
+     - passes with a measured lag of 4 cycles (3 on release 1.0's RTL), fails when held to three

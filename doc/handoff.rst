@@ -9,10 +9,11 @@ pins, the SPEF of each corner, the SDC of each mode and the GDS.
 ``views/README.rst`` says how each is made. This note is for the engineer who
 places the macro on the chip.
 
-Every figure here comes from final-8, the routed database of the closure run,
-through its views (tested in run views-4), the flow's own extraction at the
-final stage, its whole sign-off run signoff-5 or the project's own checks, as
-named.
+The views are those of release 1.1, an ECO on final-8 (the database of
+release 1.0) that reads AHB data from a register (run record Release 1.1).
+Every figure here comes from the ECO's database, through its views (tested in
+run views-5), its whole sign-off run signoff-7 or the project's own checks,
+unless a row names final-8 and its runs views-4 or signoff-5.
 
 Outline and pins
 ----------------
@@ -90,15 +91,17 @@ its registers, which sign-off measures.
      - 1.020 to 1.480 ns
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.228 to 0.239 ns
+     - 0.246 to 0.258 ns
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.106 to 0.111 ns
+     - 0.115 to 0.123 ns
 
-The insertion is that of the views of final-8 (views-4), nominal and from a
-sharp edge at the clock pin. The mean arrival of ``clk_acq`` at the
+The insertion is that of the views of release 1.1 (views-5), nominal and from
+a sharp edge at the clock pin. The mean arrival of ``clk_acq`` at the
 registers, which sign-off measures, is 2.881 ns at slow and 1.260 ns at fast,
-and that of ``hclk`` 0.351 ns and 0.146 ns (signoff-5). It is later than the
+and that of ``hclk`` 0.374 ns and 0.157 ns (signoff-7), against 0.351 ns and
+0.146 ns in release 1.0 (signoff-5), because the 14 read-data registers hang
+on two leaf buffers of their own. It is later than the
 insertion of the view, because sign-off derates the tree and counts from the
 sg13g2_buf_4 that the block's SDC puts on every input, the clocks included.
 
@@ -150,7 +153,9 @@ block's timing by sg13g2_buf_4 and loaded with 20 fF. The chip's drivers must
 be at least that strong and its loads no larger.
 
 Seen from the chip, at the macro's pins and against the clock at the macro's
-clock pin, the views of final-8 (views-4) give these worst figures. A
+clock pin, the views give these worst figures: views-4 for the sample and
+channel-manager ports, which release 1.1 did not change, and views-5 for the
+AHB-Lite port. The input figures of views-5 include the block's OCV. A
 negative setup time is caused by the clock insertion.
 
 .. list-table::
@@ -183,41 +188,51 @@ negative setup time is caused by the clock insertion.
      - 1.525 to 1.753 ns
    * - AHB-Lite
      - slow
-     - 2.004 ns
-     - -0.294 ns
-     - 1.133 to 2.604 ns
+     - 3.632 ns
+     - -0.272 ns
+     - 0.909 to 1.230 ns
    * - AHB-Lite
      - fast
-     - 0.755 ns
-     - -0.105 ns
-     - 0.449 to 0.981 ns
+     - 1.346 ns
+     - -0.097 ns
+     - 0.376 to 0.488 ns
 
 Using the timing views
 ----------------------
 
 The Liberty models are written one corner a session, in mode func, with no
 driving cell and no output load, so that the chip's own drivers and loads
-apply. Two limits of the models follow from the OpenSTA command that writes
-them:
+apply. The OpenSTA command that writes them ignores the derates, so the
+models are nominal, with one exception:
 
-* The models are nominal, because the command ignores the derates. With the
-  chip's 5% derates, the macro's clock insertion and clock-to-output arcs
-  derate like the block's own cells, and the outputs then agree with the
-  block's flat timing within 1.5 ps. The setup and hold arcs of the inputs do
-  not derate, and their slack from the view is up to 213.7 ps (slow) and
-  93.8 ps (fast) better than the block's flat timing (views-4).
-* An arc holds one delay, the longest. ``hrdata`` is driven through the AHB
-  read multiplexer, whose shortest path is much shorter, so its hold slack
-  from the view is up to 971.8 ps (slow) and 324.0 ps (fast) too high
-  (views-4).
+* With the chip's 5% derates, the macro's clock insertion and clock-to-output
+  arcs derate like the block's own cells, and the outputs then agree with the
+  block's flat timing.
+* The setup, hold and recovery arcs of the inputs would not derate, so each
+  is moved by the difference between the block's derated and nominal flat
+  slack of that input (``flow/input_ocv.tcl``), 21 to 214 ps at slow and 9 to
+  94 ps at fast. The input checks from the view therefore equal the block's
+  derated flat timing, with or without the chip's derates, and lie up to
+  213.7 ps (slow) and 93.7 ps (fast) below its nominal flat timing.
+* Every output leaves from a register, ``hrdata`` included since release 1.1,
+  so the single delay of each arc serves setup and hold alike.
 
-The chip can use the views to place, build its tree and close timing, but it
-must keep those margins at the block's inputs and at ``hrdata`` hold, or time
-the block flat from ``acq.v.gz`` and the SPEF of each corner. Sign-off of the
-chip must time the block flat. In views-4 (``scripts/check_views.py`` on
-final-8) the 267 nominal port checks other than ``hrdata`` hold agreed with
-flat timing within 1.4 ps, and the 158 derated output checks within 1.5 ps, at
-both corners.
+In views-5 (``scripts/check_views.py`` on the ECO's database) the 172 output
+checks agreed with flat timing within 1.4 ps nominal and 1.5 ps derated, and
+the 109 input checks with derated flat timing within 0.1 ps, at both corners.
+In release 1.0 (views-4) the ``hrdata`` hold slack from the view was up to
+971.8 ps (slow) and 324.0 ps (fast) too high and the derated input checks up
+to 213.7 ps and 93.8 ps too optimistic. Sign-off of the chip should still time
+the block flat from ``acq.v.gz`` and the SPEF of each corner.
+
+The LEF gives every signal pin its antenna figures from the database and the
+kit's cell LEF (``flow/pin_antennas.py``): the gate area that an input's net
+reaches, the diffusion area of an output's driver, and the partial metal and
+cut area of the block's own wiring of the pin's net on each layer, which the
+kit's cumulative area rules use. ``scripts/check_views.py`` traces those
+areas again in the GDS and found all 213 pins equal to the database's
+(views-5). The largest ratio of metal to gate area inside the block is that of
+``hclk``.
 
 The SDC of each mode (``acq.func.sdc``, ``acq.shift.sdc``) is the block's own,
 with its port delays referred to the register nearest the mean clock arrival.
@@ -263,8 +278,8 @@ running north-south at a pitch of 75.6 um per net. The block has no pin on
 TopMetal2 and no shape there. The chip grid that the block assumes, the
 crossings through which it is fed and its static drop with that feed are given
 in the interface note, section Supply. With that feed the worst static drop
-of final-8 is 0.061% (0.729 mV) at 68.9 mW on the workload (signoff-5),
-against 3% per rail. The chip's own drop from its pads to
+is 0.061% (0.729 mV) at 68.9 mW on the workload (signoff-7), against 3% per
+rail. The chip's own drop from its pads to
 the crossings adds to the block's and must fit in the chip's share of the
 3%.
 
@@ -282,7 +297,7 @@ the first stage of a synchronizer.
 
    * - Chains
      - Clock
-     - Flops a chain (final-8)
+     - Flops a chain
    * - 0
      - ``clk_acq``
      - 681
@@ -291,7 +306,7 @@ the first stage of a synchronizer.
      - 682
    * - 7
      - ``hclk``
-     - 23
+     - 34 (23 in release 1.0)
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +326,16 @@ the first stage of a synchronizer.
 
 Both pins are static in each mode. ``scan_en`` at 1 selects the scan input of
 every flop and opens every clock gate. Capture (``scan_en`` 0 with
-``test_mode`` 1) is not timed. On final-8 all 4,796 flops are on a chain and
-every chain shifted intact in simulation (``scripts/scan_shift.py``). In mode
-shift the worst setup slack is +8.323 ns and the worst hold slack +0.019 ns
-(signoff-5). In mode func the
+``test_mode`` 1) is not timed. All 4,807 flops are on a chain and every chain
+shifted intact in simulation (``scripts/scan_shift.py`` on the ECO's
+database). In mode shift the worst setup slack is +8.322 ns and the worst hold
+slack +0.019 ns (signoff-7).
+
+Release 1.1 changed chain 7. The three read-select registers are gone, the
+chain runs across their places, and the 14 read-data registers follow
+``u_ahb.u_sync_request.stage2_q`` at its end, ahead of the ``scan_out[7]``
+buffer. Chains 0 to 6 are unchanged. The chip's scan patterns for chain 7 must
+be generated again from the netlist of release 1.1. In mode func the
 scan ports are constant or unread, and the block's SDC gives them half a
 period.
 
@@ -352,9 +373,11 @@ nets.
 Known limits and open items
 ---------------------------
 
-final-8 is signed off: the whole sign-off run signoff-5 ended SIGNOFF PASS at
-level acq in both modes, and ``signoff/pending`` holds no row. The limits
-below remain for the chip, each with the run that shows it.
+Release 1.1 is signed off: the whole sign-off run signoff-7 of its own
+configuration, ``signoff/acq-eco1.toml``, ended SIGNOFF PASS in both modes,
+and ``signoff/pending`` holds no row. Release 1.0's configuration still
+passes on final-8. The limits below remain for the chip, each with the run
+that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -362,27 +385,28 @@ below remain for the chip, each with the run that shows it.
    * - Item
      - Figure
      - Run
-   * - worst setup inside the block, slow (``u_seq.load_from_code[1]`` to ``u_lane1.u_fft.entry[129]``)
-     - +0.810 ns
-     - signoff-5
-   * - worst hold inside the block, fast (``u_lane1.u_specmul.spectrum_element[10]`` to ``u_spec0.rd_addr_q[9]``)
+   * - worst setup inside the block, slow (``u_seq.load_from_code[1]`` to ``u_lane1.u_fft.entry[129]``, as in release 1.0)
+     - +0.812 ns
+     - signoff-7
+   * - worst hold inside the block, fast (``u_lane1.u_specmul.spectrum_element[10]`` to ``u_spec0.rd_addr_q[9]``, untouched by the ECO)
      - +0.019 ns
-     - signoff-5
-   * - input setup and hold arcs of the Liberty views carry no derate
-     - up to 213.7 ps (slow) and 93.8 ps (fast) optimistic
-     - views-4
-   * - ``hrdata`` hold from the Liberty views
-     - up to 971.8 ps (slow) and 324.0 ps (fast) optimistic
-     - views-4
-   * - the LEF has no antenna figures, so the chip must protect the nets it joins to the block's pins itself
-     - none given
-     - views-4
+     - signoff-7
+   * - a status change reaches a read one ``hclk`` cycle later than in release 1.0 (interface note, Registers)
+     - up to 4 cycles
+     - bench run ``test=status_lag``
+   * - the input checks of the Liberty views carry the block's OCV, so without derates they read pessimistic
+     - up to 213.7 ps (slow) and 93.7 ps (fast)
+     - views-5
+   * - chain 7 changed length, so its patterns must be generated again
+     - 34 flops
+     - ``scripts/scan_shift.py`` on the ECO's database
 
 The hold margin inside the block is small. A chip that times the block flat
 with other parasitics or derates must keep it in view.
 
-The project's own checks pass on final-8. ``scripts/clock_report.py`` puts
-every SRAM clock pin within 24 ps of its pin registers at slow and fast,
+The project's own checks pass on the ECO's database. ``scripts/clock_report.py``
+puts every SRAM clock pin within 24 ps of its pin registers at slow and fast,
 ``scripts/check_slices.py`` finds every SRAM pin register fixed with no data
 net longer than 130.3 um, and ``scripts/check_floorplan.py``,
-``scripts/scan_shift.py`` and ``scripts/four_state.sh`` pass.
+``scripts/scan_shift.py`` and ``scripts/four_state.sh`` (on the patched RTL
+and the ECO's synthesized netlist) pass.

@@ -619,3 +619,27 @@ names unmatched in the rtl check), and the twiddle table holds one octant and
 folds the address ahead of its index register (signoff-3: setup missed by
 0.320 ns in the decode). None changes the outline, the ports or the cycle
 counts.
+
+Release 1.1
+-----------
+
+Release 1.1 reads AHB data from a register. In the address phase of a read
+the slave selects the word from the registers' next state and loads it into a
+read-data register at the end of that phase, so ``hrdata`` leaves from one
+flop and a write whose data phase ends on the same edge is already in the
+word. Bits that are 0 in every register get no flop, which leaves 14 of them,
+and the three read-select registers of release 1.0 go. Status bits are taken
+from the synchronizer outputs one ``hclk`` cycle earlier in the read than
+before, so a status change reaches a read within four cycles. The ports, the
+register map and the zero wait states stay.
+
+The change is an ECO on final-8, so release 1.0's RTL, bench and flow stay as
+they are and make still builds final-8 bit for bit. The RTL and bench changes
+are patches in ``eco/`` that make applies to a copy of the sources. The ECO
+stage copies the fan-in cones of the new registers from the patched RTL's
+synthesis into final-8, removes what the old read path alone used, joins scan
+chain 7 across the removed registers and appends the new ones, and clocks
+them from two leaf buffers of the tree's type with 7 registers each, driven
+from the net that feeds the AHB leaves. Every released cell keeps its place.
+The ECO adds 111 cells and removes 28, and the block then holds 46,772 cells
+as placed without fill and 4,807 flops (signoff-7).

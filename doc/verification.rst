@@ -45,11 +45,46 @@ Bench runs
      - case ``small`` with random result stalls and sample gaps, two seeds and two ``hclk`` phases
    * - ``test=engine_reset +hclk_phase_ns=14.2``
      - the engine reset run at another ``hclk`` phase
+   * - ``test=status_lag`` (release 1.1)
+     - reads of ``ID``, ``CONFIG`` and ``STATUS`` in the first cycles after ``hresetn`` ends; ``STATUS`` read back to back while ``rst_acq_n`` is asserted, once with the engine idle and once in a search's capture, with every read that ends at the fourth rising ``hclk`` edge after the change or later held to the new value (E3)
 
 Every run checks the port protocol throughout, and samples are offered in the
 cycle right after the request in most runs (R12). Assertions in the RTL check
 the butterfly loop in every stage and that no multiply pass reads a spectrum
 address before its copy (R7).
+
+Release 1.1
+-----------
+
+Release 1.1 changes the AHB read path. The RTL change and the bench case
+``test=status_lag`` are patches in ``eco/``, which ``make eco-design`` applies
+to a copy of ``rtl/``, ``tb/`` and ``design.json`` under ``build/eco1/src``.
+The locked bench runs unchanged on the patched RTL, and the patch adds only
+the new run, so the bench has twelve runs.
+
+The new run measures the lag of ``STATUS`` behind ``rst_acq_n`` and prints
+it. It reads 4 ``hclk`` cycles on the patched RTL and 3 on the RTL of release
+1.0. The bound is the plusarg ``+status_lag_cycles`` (default 4). Held to
+three on the patched RTL, the run fails as it should::
+
+    BENCH FAIL cycle 55: STATUS read ending at hclk edge 3 after rst_acq_n: expected 00000000, got 00000001 (mask 00000003, bound 3)
+    BENCH FAIL cycle 1139: STATUS read ending at hclk edge 3 after rst_acq_n: expected 00000000, got 00000003 (mask 00000003, bound 3)
+
+That run was made by hand from sign-off's Verilator build of the bench, with
+``+test=status_lag +status_lag_cycles=3`` added. The first-read check was seen
+to fail on a scratch copy of the patched RTL whose read-data register leaves
+reset one edge late. The bench does not check that ``hrdata`` reads 0 outside
+the data phase of a read. No status rise has a time that the interface note
+fixes to the cycle, so only falls caused by ``rst_acq_n`` are measured.
+
+In sign-off's function checks on the patched RTL (``signoff run
+signoff/acq-eco1.toml --only design,bench,coverage,mutants``, run eco-rtl-1),
+all twelve runs passed, the bench reached 99.82% of the lines and 99.60% of
+the branches, and caught 30 of 30 mutants and 17 of 20 in control logic. Four
+of the drawn mutants lie in ``acq_ahb`` or its synchronizers, and every one is
+caught, two of them by ``test=status_lag``. The three control survivors are
+the ``acq_fft`` code step and the ``acq_lane`` busy mutant below, and the
+``acq_lane`` peak clock enable stuck at 1, which costs power only.
 
 Coverage and mutants
 --------------------

@@ -24,17 +24,9 @@ config.read_lef_with_def = False
 config.lef_files = [settings.text("tech_lef"), settings.text("cell_lef")] + settings.list("macro_lefs")
 config.produce_routing = True
 config.produce_via_geometry = True
-config.produce_special_routing = False
-config.produce_pins = False
-config.produce_lef_pins = False
-config.produce_obstructions = False
-config.produce_blockages = False
-config.produce_cell_outlines = False
-config.produce_placement_blockages = False
-config.produce_regions = False
-config.produce_labels = False
-config.produce_lef_labels = False
-config.produce_fills = False
+for option in ("special_routing", "pins", "lef_pins", "obstructions", "blockages", "cell_outlines",
+               "placement_blockages", "regions", "labels", "lef_labels", "fills"):
+    setattr(config, f"produce_{option}", False)
 layout = kdb.Layout()
 layout.read(definition, options)
 top = layout.top_cell()

@@ -400,3 +400,66 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - 747,070
      - `Release 1.0 <release-1.0.rst>`_
+   * - eco1-a
+     - ECO on final-8, detailed route stopped (DRT-1010)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `Read-path ECO on final-8 <read-path-eco.rst>`_
+   * - eco1-b
+     - ECO, detailed route stopped (DRT-0218, DRT-0300)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `Read-path ECO on final-8 <read-path-eco.rst>`_
+   * - eco1-c
+     - ECO, antenna repair removed the wires of 33,000 nets
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `Read-path ECO on final-8 <read-path-eco.rst>`_
+   * - eco1-d
+     - ECO to GDS, 33,600 nets rerouted by in-session extraction
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `Read-path ECO on final-8 <read-path-eco.rst>`_
+   * - signoff-7
+     - sign-off run of release 1.1 on eco1-e, SIGNOFF PASS
+     - +0.812
+     - 0.000
+     - +0.019
+     - not reported
+     - 0
+     - 748,389
+     - `Release 1.1 <release-1.1.rst>`_
+   * - signoff-8
+     - release run of release 1.1 on eco1-e, SIGNOFF PASS
+     - +0.812
+     - 0.000
+     - +0.019
+     - not reported
+     - 0
+     - 748,389
+     - `Release 1.1 <release-1.1.rst>`_
+   * - rebuild-2
+     - clean rebuild and both sign-off runs from commit c964c61, SIGNOFF PASS
+     - +0.812
+     - 0.000
+     - +0.019
+     - not reported
+     - 0
+     - 748,389
+     - `Release 1.1 <release-1.1.rst>`_

@@ -73,9 +73,14 @@ project's own checks of ``make signoff`` ran on the same database and passed.
 Clean rebuild
 -------------
 
-Run rebuild-1 cloned commit 87dbcee into an empty folder and ran
-``make views`` and then ``make signoff`` on 8 threads, with the pending list
-and the record file of signoff-5 in its working tree. Every stage database
+Run rebuild-1 cloned commit 87dbcee and ran ``make views`` and then
+``make signoff`` on 8 threads, with the pending list and the record file of
+signoff-5 in its working tree. Its build folder already held an empty
+``build/views``: on the Makefile of that commit, ``make views`` in an empty
+build folder runs every stage to the GDS and then stops at the LEF rule, which
+writes its log into ``build/views`` before anything has made that folder. The
+Makefile of release 1.1 makes each rule's folder first, and run rebuild-2
+built final-8 again from an empty folder (run record Release 1.1). Every stage database
 from synthesis to the final one equals that of final-8 bit for bit, and so do
 the LEF, both Liberty files, both netlists and both SDC files. The SPEF files
 differ only in the date of their header, and the GDS only in its time stamps.

@@ -18,6 +18,10 @@ review table is `doc/design_review.rst` and the verification plan
 
 ## Targets and results
 
+This table is that of release 1.0, the design as built by the flow. Release
+1.1 changes only the AHB read path, as an ECO, and its own table is in the
+section Release 1.1 below.
+
 The RTL was frozen at commit d84e63e with the outline below, and changed three
 times since, each time for a sign-off finding (`doc/plan.rst`, RTL freeze).
 The figures come from signoff-5, the whole sign-off run on final-8, the layout
@@ -62,28 +66,92 @@ the record of sign-off figures (`runs/signoff.csv`), sign-off itself (SIGNOFF
 PASS in signoff-5 on final-8), the hand-off views and their test, and the
 project's own checks.
 
-A clean rebuild from commit 87dbcee on 8 threads (run rebuild-1, `make views`
-and then `make signoff` in a fresh clone) gave final-8's databases bit for bit
-and the same views, and its whole sign-off run ended SIGNOFF PASS, with the
-lock check not applicable in that folder (`runs/release-1.0.rst`).
+A rebuild from commit 87dbcee on 8 threads (run rebuild-1, `make views` and
+then `make signoff` in a fresh clone whose build folder already held an empty
+`build/views`) gave final-8's databases bit for bit and the same views, and
+its whole sign-off run ended SIGNOFF PASS, with the lock check not applicable
+in that folder (`runs/release-1.0.rst`). On that commit's Makefile, `make
+views` in an empty build folder stops at the LEF rule. Release 1.1 fixed the
+rule, and run rebuild-2 built final-8 again bit for bit from an empty folder.
+
+Release 1.1 closed the three limits of the views that release 1.0 handed
+over: `hrdata` hold, the input arcs without OCV and the LEF without antenna
+figures (section Release 1.1).
 
 Open:
 
 - The worst hold slack is +0.019 ns at the fast corner, a small margin to hand
-  over (`doc/handoff.rst`, Known limits).
-- The flops that the tree builder leaves on branch nets are moved in the ECO
-  stage, not in the tree stage.
+  over (`doc/handoff.rst`, Known limits). The ECO did not touch that path.
+- The flops that the tree builder leaves on branch nets are moved in the
+  repair stage of release 1.0 (`flow/eco.tcl`), not in the tree stage.
+- The ECO stage routes with the released nets held as obstructions, because
+  the router stops on its own jogs when it reads them back
+  (`runs/read-path-eco.rst`). The new cells' nets and their neighbours are
+  routed and checked, but the router did not see the held nets as nets.
 
-## Release
+## Releases
 
-Release 1.0 is final-8 with the views in `views/`, signed off by signoff-5,
-and the release run signoff-6 (`--release`) passes on it too.
-Its files, their sizes and SHA-256 sums, and how it was built are in
-`runs/release-1.0.rst`. `CHANGELOG.md` lists what it contains.
+Release 1.0 is final-8, signed off by signoff-5, and the release run
+signoff-6 (`--release`) passes on it too. How it was built is in
+`runs/release-1.0.rst`.
+
+Release 1.1 is an ECO on final-8 and the latest release, so `views/` holds
+its views. Its record is `runs/release-1.1.rst`, and `CHANGELOG.md` lists
+what each release contains.
+
+## Release 1.1
+
+The AHB slave reads its data from a register. The read word is selected in
+the address phase from the registers' next state and loaded at its end, so
+`hrdata` leaves from one flop and the views' `hrdata` arcs agree with flat
+timing. The views also carry the block's 5% OCV in their input constraint
+arcs and antenna figures on every LEF signal pin. A status change now takes
+up to four `hclk` cycles to reach a read, one more than in release 1.0.
+
+The RTL and bench changes are the patches in `eco/`, applied by make to a
+copy of `rtl/`, `tb/` and `design.json`. `make eco` starts from final-8 and
+changes only the read path (`flow/eco1.py`): it copies the fan-in cones of
+the 14 new registers from the synthesized patched RTL, removes the three
+read-select registers and the gates left without loads, joins scan chain 7
+across them and appends the new registers, clocks them from two leaf buffers
+of their own, places the new cells with every other cell locked, repairs
+what it touched, and routes the changed nets with the released wires held
+in place. Its sign-off configuration is `signoff/acq-eco1.toml`, with the
+locked limits and a `[frozen]` table against final-8.
+
+The figures come from signoff-7, the whole sign-off run of
+`signoff/acq-eco1.toml` (`-j 12 --record`) on eco1-e, the database that `make
+eco` of commit 477026a built, unless the row names another run. Its verdict
+is SIGNOFF PASS in both modes, and `signoff/pending` holds no row.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks | signoff-7 |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 32 checks, record 20 of 20 | signoff-8 |
+| Locked bench on the patched RTL and both netlists | every run passes bit for bit | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | signoff-7 (bench, gatesim) |
+| STATUS lag (E3) | at most four `hclk` cycles, seen to fail at three | 4 cycles, fails when held to three (3 on the RTL of release 1.0) | bench run `test=status_lag` |
+| Coverage and mutants on the patched RTL | 90%; 26 of 30, 14 of 20 | 99.82% lines, 99.60% branches; 30 of 30, 17 of 20 | signoff-7 |
+| Equivalence, RTL against the final netlist | proved | both proved | signoff-7 (equiv, rtl) |
+| Frozen against final-8 | ports, pins, pin order, outline and placement unchanged | unchanged but the 28 removed cells listed | signoff-7 (frozen) |
+| Cells moved and resized | 0 | 0 and 0 | signoff-7 (goals) |
+| Cells added | at most 113 | 111 | signoff-7 (goals) |
+| Cells removed | at most 28 | 28 | signoff-7 (goals) |
+| Nets rerouted | at most 221 | 219 | signoff-7 (goals) |
+| Clock fanout and slew (E1) | fanout 8, 150 ps at typical | none over, 46.3 ps | signoff-7 |
+| Mean `hclk` arrival | moves little | 0.374 ns slow, 0.157 ns fast (0.351 and 0.146 ns in release 1.0) | signoff-7, signoff-5 |
+| Setup and hold, every mode and corner | slack ≥ 0 | +0.812 ns, +0.019 ns | signoff-7 |
+| `hrdata` arcs against flat timing | within 5 ps, setup and hold, both corners | all outputs within 1.4 ps nominal and 1.5 ps derated (`hrdata` hold 971.8 ps off in release 1.0) | views-5 |
+| Input checks of the Liberty views | carry the block's OCV | derated inputs within 0.1 ps of flat timing (213.7 ps off in release 1.0) | views-5 |
+| Antenna figures in the LEF | every signal pin, equal to the database's | 213 of 213 | views-5 |
+| Chain 7 (E2) | 23 less 3 plus the new flops | 34 flops, all eight chains shift intact | `scripts/scan_shift.py` on eco1-e |
+| Slice registers, SRAM clock pins | 150 um, 150 ps | 130.3 um, 24 ps | `check_slices.py`, `clock_report.py` on eco1-e |
+| Routing, antennas, DRC, LVS | clean | clean | signoff-7 |
+| Static IR drop | 3% per rail | 0.061% at 68.9 mW | signoff-7 |
+| `make signoff` from an empty build folder | SIGNOFF PASS for the ECO, figures within 2% of the record | SIGNOFF PASS for the ECO (31 checks) and for release 1.0 on final-8 (29 checks), record 20 of 20 each; every database and view equal bit for bit but the GDS time stamps and SPEF dates | rebuild-2 |
 
 ## Building and testing
 
-The project needs these tools on the path: GNU Make, Python 3 with pytest,
+The project needs these tools on the path: GNU Make, GNU patch, Python 3 with pytest,
 Yosys with `read_slang`, OpenROAD (with its Python and OpenSTA), Verilator,
 Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), the IHP SG13G2
 kit under `$PDK_ROOT` with the OpenROAD platform files under `$FLOW_HOME`, and
@@ -94,20 +162,29 @@ The test command, which `.ci/run` calls, is `make ci`. It runs:
 
 - `python3 -m pytest -q tests/test_model.py` (the model's own tests),
 - `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants`,
+- the same for release 1.1 on the patched copy of the sources
+  (`make eco-design`, then `signoff run signoff/acq-eco1.toml --only
+  lock,design,bench,coverage,mutants`),
 - the flow through detailed placement (`make place`),
 - `signoff run signoff/acq.toml --early build/place/acq.odb` (`make early`),
 - `scripts/check_floorplan.py` on the placed database (`make check-floorplan`).
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the
-whole `signoff run signoff/acq.toml` with the project's own checks. It takes
-hours and runs outside CI.
+`make signoff` rebuilds everything from a clean checkout: release 1.0 to
+its GDS (final-8), then the ECO of release 1.1 and its views. It runs the
+whole `signoff run signoff/acq.toml` on final-8 and `signoff run
+signoff/acq-eco1.toml` on the ECO's database, each with the project's own
+checks, and `scripts/check_views.py` on the views. It takes hours and runs
+outside CI. In run rebuild-2 on 8 threads it took 127 minutes: 66 for release
+1.0 to its GDS and 61 for the ECO, the views, both sign-off runs and the
+project's own checks.
 
 Other targets: `make cases` writes the bench's cases from the model, `make
-synth`, `make floorplan` and `make place` run the flow stages, each saving a
-database under `build/`. `build/` may be a link to a cache folder. `make
-views` writes the hand-off views from the final database, tests them with
-`scripts/check_views.py` and copies them into `views/`, where they are
-committed. `make check-views` tests the committed ones. The chip's use of them
+synth`, `make floorplan`, `make place` and so on to `make final` run the flow
+stages of release 1.0, each saving a database under `build/`, and `make eco`
+runs the ECO of release 1.1 under `build/eco1/`. `build/` may be a link to a
+cache folder. `make views` writes the hand-off views from the ECO's final
+database, tests them with `scripts/check_views.py` and copies them into
+`views/`, where they are committed. `make check-views` tests the committed ones. The chip's use of them
 is in `doc/handoff.rst`. `THREADS=N` in the environment sets the thread count
 of the OpenROAD stages (8 by default). `scripts/feed_points.py` writes the
 grid's feed points in `signoff/acq.feed.toml` from a final database, and is
