@@ -39,7 +39,7 @@ define timed
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco views check-views signoff picture check-floorplan early ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 views check-views signoff picture check-floorplan early ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -229,38 +229,190 @@ $(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/$(DESIGN).odb
 
 eco: $(ECO_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/slices.rpt
 
+# RELEASE 1.2, THE 117 MHZ GRADE
+# The grade is a new implementation of release 1.1's RTL, the copy under
+# $(G117_SRC) with the patches of eco/ and then g117/. Its stages run the
+# release's scripts under g117/stage.tcl, which reads the grade's settings
+# after the release's and its SDC in place of the release's. Its own clock
+# tree stage is g117/cts.tcl. The Python stages read only the floorplan and
+# scan settings, which the grade keeps.
+G117 := $(BUILD)/g117
+G117_SRC := $(G117)/src
+G117_SETTINGS := g117/settings.tcl
+G117_SDC := g117/acq.sdc
+G117_PATCHES := $(ECO_PATCHES) $(sort $(wildcard g117/*.patch))
+G117_RTL_FILES := $(addprefix $(G117_SRC)/,$(RTL_FILES))
+G117_INPUTS := g117/stage.tcl $(G117_SETTINGS) $(G117_SDC) $(SETTINGS)
+G117_STAGE := $(OPENROAD) g117/stage.tcl
+G117_PERIOD = $(shell echo 'source $(G117_SETTINGS); puts $$acq_period_ns' | tclsh)
+
+$(G117)/design.json: design.json $(RTL_FILES) $(RTL_HEADERS) $(wildcard tb/*.sv) $(G117_PATCHES) $(G117_SETTINGS) g117/design.py
+	@rm -rf $(G117_SRC) $@
+	@mkdir -p $(G117_SRC)
+	cp -r rtl tb design.json $(G117_SRC)/
+	for patch in $(G117_PATCHES); do patch -s -p1 -d $(G117_SRC) < $$patch; done
+	$(PYTHON) g117/design.py $(G117_SRC) $(G117_PERIOD) > $@
+
+g117-design: $(G117)/design.json
+
+$(G117)/synth/inputs.sha: $(G117)/design.json FORCE
+	$(call digest,$(G117)/design.json $(G117_RTL_FILES) $(G117_SRC)/rtl/*.svh flow/synth.tcl flow/abc.script $(G117_INPUTS))
+
+$(G117)/synth/$(DESIGN).v: $(G117)/synth/inputs.sha
+	$(call timed,synth,STAGE_DIR=$(@D) RTL_FILES="$(G117_RTL_FILES)" RTL_INCLUDE=$(G117_SRC)/rtl \
+	    STAGE_SCRIPT=flow/synth.tcl $(YOSYS) -c g117/stage.tcl)
+
+g117-synth: $(G117)/synth/$(DESIGN).v
+
+# Floorplan, macros, pins, slices and grid as in release 1.0.
+$(G117)/floorplan/inputs.sha: $(G117)/synth/$(DESIGN).v FORCE
+	$(call digest,$(G117)/synth/inputs.sha flow/floorplan.tcl $(G117_INPUTS))
+
+$(G117)/floorplan/$(DESIGN).odb: $(G117)/floorplan/inputs.sha
+	$(call timed,floorplan,STAGE_DIR=$(@D) NETLIST=$(G117)/synth/$(DESIGN).v STAGE_SCRIPT=flow/floorplan.tcl $(G117_STAGE))
+
+$(G117)/macros/inputs.sha: $(G117)/floorplan/$(DESIGN).odb FORCE
+	$(call digest,$(G117)/floorplan/inputs.sha flow/place_macros.py flow/flow_settings.py $(SETTINGS))
+
+$(G117)/macros/$(DESIGN).odb: $(G117)/macros/inputs.sha
+	$(call timed,macros,$(OPENROAD_PYTHON) flow/place_macros.py $(G117)/floorplan/$(DESIGN).odb $@)
+
+$(G117)/pins/inputs.sha: $(G117)/macros/$(DESIGN).odb FORCE
+	$(call digest,$(G117)/macros/inputs.sha flow/place_pins.py flow/flow_settings.py $(SETTINGS))
+
+$(G117)/pins/$(DESIGN).odb: $(G117)/pins/inputs.sha
+	$(call timed,pins,$(OPENROAD_PYTHON) flow/place_pins.py $(G117)/macros/$(DESIGN).odb $@)
+
+$(G117)/slices/inputs.sha: $(G117)/pins/$(DESIGN).odb FORCE
+	$(call digest,$(G117)/pins/inputs.sha flow/place_slices.py flow/flow_settings.py $(SETTINGS))
+
+$(G117)/slices/$(DESIGN).odb: $(G117)/slices/inputs.sha
+	$(call timed,slices,$(OPENROAD_PYTHON) flow/place_slices.py $(G117)/pins/$(DESIGN).odb $@)
+
+$(G117)/grid/inputs.sha: $(G117)/slices/$(DESIGN).odb FORCE
+	$(call digest,$(G117)/slices/inputs.sha flow/grid.tcl $(G117_INPUTS))
+
+$(G117)/grid/$(DESIGN).odb: $(G117)/grid/inputs.sha
+	$(call timed,grid,STAGE_DIR=$(@D) INPUT_DB=$(G117)/slices/$(DESIGN).odb STAGE_SCRIPT=flow/grid.tcl $(G117_STAGE))
+
+# Placement, scan and ties.
+$(G117)/global/inputs.sha: $(G117)/grid/$(DESIGN).odb FORCE
+	$(call digest,$(G117)/grid/inputs.sha flow/global_place.tcl flow/rc.tcl flow/constraints.tcl $(G117_INPUTS))
+
+$(G117)/global/$(DESIGN).odb: $(G117)/global/inputs.sha
+	$(call timed,global,STAGE_DIR=$(@D) INPUT_DB=$(G117)/grid/$(DESIGN).odb STAGE_SCRIPT=flow/global_place.tcl $(G117_STAGE))
+
+$(G117)/table/inputs.sha: $(G117)/global/$(DESIGN).odb FORCE
+	$(call digest,$(G117)/global/inputs.sha flow/table_place.tcl $(G117_INPUTS))
+
+$(G117)/table/$(DESIGN).odb: $(G117)/table/inputs.sha
+	$(call timed,table,STAGE_DIR=$(@D) INPUT_DB=$(G117)/global/$(DESIGN).odb STAGE_SCRIPT=flow/table_place.tcl $(G117_STAGE))
+
+$(G117)/scan/inputs.sha: $(G117)/table/$(DESIGN).odb FORCE
+	$(call digest,$(G117)/table/inputs.sha flow/stitch_scan.py flow/flow_settings.py $(SETTINGS))
+
+$(G117)/scan/$(DESIGN).odb: $(G117)/scan/inputs.sha
+	$(call timed,scan,$(OPENROAD_PYTHON) flow/stitch_scan.py $(G117)/table/$(DESIGN).odb $@)
+
+$(G117)/ties/inputs.sha: $(G117)/scan/$(DESIGN).odb FORCE
+	$(call digest,$(G117)/scan/inputs.sha flow/share_ties.py flow/flow_settings.py $(SETTINGS))
+
+$(G117)/ties/$(DESIGN).odb: $(G117)/ties/inputs.sha
+	$(call timed,ties,$(OPENROAD_PYTHON) flow/share_ties.py $(G117)/scan/$(DESIGN).odb $@)
+
+$(G117)/place/inputs.sha: $(G117)/ties/$(DESIGN).odb FORCE
+	$(call digest,$(G117)/ties/inputs.sha flow/detail_place.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+
+$(G117)/place/$(DESIGN).odb: $(G117)/place/inputs.sha
+	$(call timed,place,STAGE_DIR=$(@D) INPUT_DB=$(G117)/ties/$(DESIGN).odb STAGE_SCRIPT=flow/detail_place.tcl $(G117_STAGE))
+
+$(G117)/place/$(DESIGN).png: $(G117)/place/$(DESIGN).odb flow/picture.py
+	$(OPENROAD_PYTHON) flow/picture.py $< $@
+
+g117-place: $(G117)/place/slices.rpt
+
+# The grade's own clock tree.
+$(G117)/cts/inputs.sha: $(G117)/place/slices.rpt FORCE
+	$(call digest,$(G117)/place/inputs.sha g117/cts.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+
+$(G117)/cts/$(DESIGN).odb: $(G117)/cts/inputs.sha
+	$(call timed,cts,STAGE_DIR=$(@D) INPUT_DB=$(G117)/place/$(DESIGN).odb STAGE_SCRIPT=g117/cts.tcl $(G117_STAGE))
+
+g117-cts: $(G117)/cts/slices.rpt
+
+# Routing, repair and the final views, as in release 1.0.
+$(G117)/groute/inputs.sha: $(G117)/cts/slices.rpt FORCE
+	$(call digest,$(G117)/cts/inputs.sha flow/global_route.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+
+$(G117)/groute/$(DESIGN).odb: $(G117)/groute/inputs.sha
+	$(call timed,groute,STAGE_DIR=$(@D) INPUT_DB=$(G117)/cts/$(DESIGN).odb STAGE_SCRIPT=flow/global_route.tcl $(G117_STAGE))
+
+g117-groute: $(G117)/groute/slices.rpt
+
+$(G117)/shift/inputs.sha: $(G117)/groute/slices.rpt FORCE
+	$(call digest,$(G117)/groute/inputs.sha flow/shift_hold.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+
+$(G117)/shift/$(DESIGN).odb: $(G117)/shift/inputs.sha
+	$(call timed,shift,STAGE_DIR=$(@D) INPUT_DB=$(G117)/groute/$(DESIGN).odb STAGE_SCRIPT=flow/shift_hold.tcl $(G117_STAGE))
+
+$(G117)/route/inputs.sha: $(G117)/shift/slices.rpt FORCE
+	$(call digest,$(G117)/shift/inputs.sha flow/detail_route.tcl flow/keep_slices.tcl $(G117_INPUTS))
+
+$(G117)/route/$(DESIGN).odb: $(G117)/route/inputs.sha
+	$(call timed,route,STAGE_DIR=$(@D) INPUT_DB=$(G117)/shift/$(DESIGN).odb STAGE_SCRIPT=flow/detail_route.tcl $(G117_STAGE))
+
+g117-route: $(G117)/route/slices.rpt
+
+$(G117)/eco/inputs.sha: $(G117)/route/slices.rpt FORCE
+	$(call digest,$(G117)/route/inputs.sha flow/eco.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+
+$(G117)/eco/$(DESIGN).odb: $(G117)/eco/inputs.sha
+	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(G117)/route/$(DESIGN).odb STAGE_SCRIPT=flow/eco.tcl $(G117_STAGE))
+
+$(G117)/final/inputs.sha: $(G117)/eco/slices.rpt FORCE
+	$(call digest,$(G117)/eco/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+
+$(G117)/final/$(DESIGN).odb: $(G117)/final/inputs.sha
+	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(G117)/eco/$(DESIGN).odb STAGE_SCRIPT=flow/final.tcl $(G117_STAGE))
+
+$(G117)/final/$(DESIGN).gds: $(G117)/final/$(DESIGN).odb
+	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(G117)/final/$(DESIGN).def $@)
+
+g117: $(G117)/final/$(DESIGN).gds $(G117)/final/slices.rpt
+
 # HAND-OFF VIEWS
-# The views of the latest release, 1.1, are written under $(BUILD)/views from
-# the ECO's final database, tested there as a chip would use them, and only
+# The views of the latest release, 1.2, are written under $(BUILD)/views from
+# the grade's final database, tested there as a chip would use them, and only
 # then copied into views/, where they are committed. A whole sign-off run of
-# the ECO compares the two ([[rebuilt]]).
+# the grade compares the two ([[rebuilt]]).
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_BUILD := $(BUILD)/views
-VIEW_FINAL := $(ECO_BUILD)/final
+VIEW_FINAL := $(G117)/final
+VIEW_DESIGN := $(G117)/design.json
 VIEW_FILES := $(DESIGN).lef $(DESIGN).gds.gz $(DESIGN).v.gz $(DESIGN)_power.v.gz \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef.gz) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).sdc)
-TIMING_VIEW_INPUTS := $(VIEW_FINAL)/$(DESIGN).odb flow/timing_view.tcl flow/input_ocv.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
-CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --db $(VIEW_FINAL)/$(DESIGN).odb --work $(BUILD)/checks/views
+TIMING_VIEW_INPUTS := $(VIEW_FINAL)/$(DESIGN).odb flow/timing_view.tcl flow/input_ocv.tcl flow/constraints.tcl $(G117_INPUTS)
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --db $(VIEW_FINAL)/$(DESIGN).odb --design $(VIEW_DESIGN) --work $(BUILD)/checks/views
 
 # flow/final.tcl writes the SPEF of each corner beside the database.
 $(VIEW_FINAL)/$(DESIGN).%.spef: $(VIEW_FINAL)/$(DESIGN).odb ;
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_FINAL)/$(DESIGN).$(corner).spef)
 
 # The abstract gets the antenna figures of each signal pin from the database.
-$(VIEW_BUILD)/$(DESIGN).lef $(VIEW_BUILD)/$(DESIGN).v $(VIEW_BUILD)/$(DESIGN)_power.v &: $(VIEW_FINAL)/$(DESIGN).odb flow/views.tcl flow/pin_antennas.py $(SETTINGS)
-	$(call timed,abstract,STAGE_DIR=$(@D) INPUT_DB=$< $(OPENROAD) flow/views.tcl)
+$(VIEW_BUILD)/$(DESIGN).lef $(VIEW_BUILD)/$(DESIGN).v $(VIEW_BUILD)/$(DESIGN)_power.v &: $(VIEW_FINAL)/$(DESIGN).odb flow/views.tcl flow/pin_antennas.py $(G117_INPUTS)
+	$(call timed,abstract,STAGE_DIR=$(@D) INPUT_DB=$< STAGE_SCRIPT=flow/views.tcl $(G117_STAGE))
 	$(call timed,antennas,$(OPENROAD_PYTHON) flow/pin_antennas.py $< $(@D)/$(DESIGN).lef)
 
 # The Liberty views are written in mode func, one corner a session.
 $(VIEW_BUILD)/$(DESIGN).%.lib: $(VIEW_FINAL)/$(DESIGN).%.spef $(TIMING_VIEW_INPUTS)
 	$(call timed,liberty-$*,CORNER=$* MODE=func VIEW=liberty ACQ_NO_DRIVER=1 SPEF=$< \
-	    STAGE_DIR=$(@D) INPUT_DB=$(VIEW_FINAL)/$(DESIGN).odb $(OPENROAD) flow/timing_view.tcl)
+	    STAGE_DIR=$(@D) INPUT_DB=$(VIEW_FINAL)/$(DESIGN).odb STAGE_SCRIPT=flow/timing_view.tcl $(G117_STAGE))
 
 $(VIEW_BUILD)/$(DESIGN).%.sdc: $(VIEW_FINAL)/$(DESIGN).slow_1p08V_125C.spef $(TIMING_VIEW_INPUTS)
 	$(call timed,sdc-$*,CORNER=slow_1p08V_125C MODE=$* VIEW=sdc SPEF=$< \
-	    STAGE_DIR=$(@D) INPUT_DB=$(VIEW_FINAL)/$(DESIGN).odb $(OPENROAD) flow/timing_view.tcl)
+	    STAGE_DIR=$(@D) INPUT_DB=$(VIEW_FINAL)/$(DESIGN).odb STAGE_SCRIPT=flow/timing_view.tcl $(G117_STAGE))
 
 $(VIEW_BUILD)/%.v.gz: $(VIEW_BUILD)/%.v
 	gzip -n -c $< > $@
@@ -287,23 +439,25 @@ check-views: $(VIEW_FINAL)/$(DESIGN).odb
 	$(CHECK_VIEWS) views
 
 # SIGN-OFF
-# Release 1.0 is signed off on final-8 and release 1.1 on the ECO's database,
-# each with the project's own checks. Every check runs, and the target fails
-# if any of them failed.
+# Release 1.0 is signed off on final-8, release 1.1 on the ECO's database and
+# release 1.2 on the grade's, each with the project's own checks. Every check
+# runs, and the target fails if any of them failed.
 define own_checks
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(1)/$(DESIGN).odb || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_slices.py $(1)/$(DESIGN).odb || status=1; \
-	$(OPENROAD_PYTHON) scripts/clock_report.py $(1)/$(DESIGN).odb $(1)/$(DESIGN).spef || status=1; \
+	$(OPENROAD_PYTHON) scripts/clock_report.py --sdc $(5) $(1)/$(DESIGN).odb $(1)/$(DESIGN).spef || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(1)/$(DESIGN).odb --work $(3)/scan_shift || status=1; \
 	FOUR_STATE_WORK=$(3)/four_state FOUR_STATE_DESIGN=$(4) scripts/four_state.sh $(2) || status=1;
 endef
 
-signoff: $(BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+signoff: $(BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).gds $(G117)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(call own_checks,$(BUILD)/final,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/checks,design.json) \
+	$(call own_checks,$(BUILD)/final,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/checks,design.json,$(SDC)) \
 	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-eco1 || status=1; \
-	$(call own_checks,$(ECO_BUILD)/final,$(ECO_BUILD)/synth/$(DESIGN).v,$(ECO_BUILD)/checks,$(ECO_BUILD)/design.json) \
+	$(call own_checks,$(ECO_BUILD)/final,$(ECO_BUILD)/synth/$(DESIGN).v,$(ECO_BUILD)/checks,$(ECO_BUILD)/design.json,$(SDC)) \
+	$(SIGNOFF) run signoff/$(DESIGN)-117.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-117 || status=1; \
+	$(call own_checks,$(G117)/final,$(G117)/synth/$(DESIGN).v,$(G117)/checks,$(G117)/design.json,$(G117_SDC)) \
 	$(CHECK_VIEWS) $(VIEW_BUILD) || status=1; \
 	exit $$status
 

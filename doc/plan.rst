@@ -73,7 +73,7 @@ cycles at most. A load or a multiply pass takes 2,048 cycles and a copy 1,024.
    * - one PRN, 2 x 14,424 + 12 x 13,400
      - 189,648
    * - 32 PRNs and capture
-     - 6,174,736 (58.3 ms)
+     - 6,174,736 (58.2 ms)
    * - requirement, 80 ms
      - 8,480,000
 

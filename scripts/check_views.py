@@ -1,4 +1,5 @@
 import argparse
+import json
 import os
 import re
 import shutil
@@ -26,8 +27,8 @@ PORT_CLOCKS = [
 ]
 OUTPUTS = re.compile(r"cm_req_ready|cm_res_valid|cm_res_data\[\d+\]|hreadyout|hrdata\[\d+\]|hresp|scan_out\[\d\]")
 CONSTRAINTS = """
-create_clock -name clk_acq -period 9.43 [get_ports clk_acq]
-create_clock -name hclk -period 20.0 [get_ports hclk]
+create_clock -name clk_acq -period CLK_ACQ_PERIOD [get_ports clk_acq]
+create_clock -name hclk -period HCLK_PERIOD [get_ports hclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_load 0.020 [all_outputs]
@@ -38,6 +39,18 @@ foreach {clock names} {%s} {
 # rst_acq_n is released through the synchronizer, so the block keeps no hold check on it.
 set_false_path -hold -from [get_ports rst_acq_n]
 """ % " ".join(f"{clock} {{{names}}}" for clock, names in PORT_CLOCKS)
+
+
+def constraints(design):
+    """The port constraints at the clock periods of the design file."""
+    with open(design) as source:
+        periods = {clock["port"]: clock["period_ns"] for clock in json.load(source)["clocks"]}
+    for port in ("clk_acq", "hclk"):
+        if port not in periods:
+            stop(f"{design} gives no period for {port}")
+    return CONSTRAINTS.replace("CLK_ACQ_PERIOD", str(periods["clk_acq"])).replace("HCLK_PERIOD", str(periods["hclk"]))
+
+
 DERATES = """
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -416,7 +429,7 @@ def compare(corner, flat, view, names, label):
     return timed
 
 
-def time_ports(corner, views, database, work, root):
+def time_ports(corner, views, database, design, work, root):
     folder = os.path.join(work, corner)
     os.makedirs(folder, exist_ok=True)
     lib = os.path.join(views, f"acq.{corner}.lib")
@@ -434,7 +447,7 @@ def time_ports(corner, views, database, work, root):
         channel.write(f"read_db {os.path.abspath(database)}\n")
         # The SPEF is read after the port loads, which the timer would
         # otherwise leave out of each net's reduced model.
-        channel.write(CONSTRAINTS + f"read_spef {os.path.abspath(spef)}\n")
+        channel.write(constraints(design) + f"read_spef {os.path.abspath(spef)}\n")
         channel.write(report(results["block"]) + DERATES + report(results["block_derated"]))
     run(["openroad", "-exit", "-no_init", "-no_splash", block_tcl], os.path.join(folder, "block.log"), root)
 
@@ -444,7 +457,7 @@ def time_ports(corner, views, database, work, root):
     with open(top_tcl, "w") as channel:
         channel.write(f"read_liberty {os.path.abspath(lib)}\n")
         channel.write(f"read_verilog {os.path.abspath(os.path.join(folder, 'chip.v'))}\nlink_design chip\n")
-        channel.write(CONSTRAINTS + report(results["top"]) + DERATES + report(results["top_derated"]) + "exit\n")
+        channel.write(constraints(design) + report(results["top"]) + DERATES + report(results["top_derated"]) + "exit\n")
     run(["sta", "-no_init", "-no_splash", "-exit", top_tcl], os.path.join(folder, "top.log"), root)
 
     # COMPARISON
@@ -472,6 +485,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", help="folder of the hand-off views")
     parser.add_argument("--db", required=True, help="final database")
+    parser.add_argument("--design", required=True, help="design file with the clock periods")
     parser.add_argument("--work", required=True)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     arguments = parser.parse_args()
@@ -479,7 +493,7 @@ def main():
     for tool in ("openroad", "sta"):
         if shutil.which(tool) is None:
             stop(f"{tool} is not installed")
-    for path in (arguments.db, os.path.join(arguments.views, "acq.lef"), os.path.join(arguments.views, "acq.gds.gz")):
+    for path in (arguments.db, arguments.design, os.path.join(arguments.views, "acq.lef"), os.path.join(arguments.views, "acq.gds.gz")):
         if not os.path.isfile(path):
             stop(f"no file {path}")
     os.makedirs(arguments.work, exist_ok=True)
@@ -498,7 +512,7 @@ def main():
             lib_pins = set(re.findall(r'^\s*(?:pg_)?pin\s*\(\s*"?([^")]+)"?\s*\)', open(lib).read(), re.M))
             check(lib_pins == set(lef_pins), f"{corner}: the Liberty has the LEF's {len(lef_pins)} pins ({len(lib_pins)} pins)")
         print(f"Ports at {corner}, view against flat timing")
-        time_ports(corner, arguments.views, arguments.db, arguments.work, root)
+        time_ports(corner, arguments.views, arguments.db, arguments.design, arguments.work, root)
 
     print("view check failed" if failures else "view check passed")
     sys.exit(1 if failures else 0)

@@ -78,7 +78,7 @@ def pin_registers(macro, clock_names):
 
 
 # ONE CORNER
-def measure(database, corner, spef):
+def measure(database, corner, spef, sdc):
     """Loads one corner only, so that every arrival belongs to it."""
     os.chdir(ROOT)
     os.environ["MODE"] = "func"
@@ -89,7 +89,7 @@ def measure(database, corner, spef):
     design = openroad.Design(tech)
     design.readDb(database)
     design.evalTclString("set ::clock_tree_built 1")
-    design.evalTclString("read_sdc flow/acq.sdc")
+    design.evalTclString(f"read_sdc {{{sdc}}}")
     if spef:
         design.evalTclString(f"read_spef {{{spef}}}")
     else:
@@ -121,17 +121,27 @@ def measure(database, corner, spef):
                 pins[iterm.getMTerm().getName()] = arrival(iterm)
         registers = {clean(name): arrival(inst.findITerm("CLK"))
                      for name, inst in pin_registers(macro, clock_names).items()}
+        slews = [timing.getPinSlew(iterm, timing.Max) * 1e12 for iterm in macro.getITerms()
+                 if iterm.getMTerm().getName() in clock_names and iterm.getNet() is not None]
+        capture = {}
+        for iterm in macro.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                for inst in capturing_registers(iterm):
+                    data = inst.findITerm("D")
+                    capture[clean(inst.getName())] = min(timing.getPinSlack(data, edge, timing.Max)
+                                                         for edge in (timing.Rise, timing.Fall)) * 1e9
         result["macros"].append({"name": clean(macro.getName()).removesuffix(".u_macro"),
-                                 "pins": pins, "registers": registers})
+                                 "pins": pins, "registers": registers, "slew": max(slews, default=None),
+                                 "capture": capture})
     return result
 
 
 # BOTH CORNERS
-def report(database, spef):
+def report(database, spef, sdc):
     failures = []
     for corner in CORNERS:
         command = ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__),
-                   "--corner", corner, database] + ([spef] if spef else [])
+                   "--corner", corner, "--sdc", sdc, database] + ([spef] if spef else [])
         try:
             run = subprocess.run(command, capture_output=True, text=True, timeout=TIME_LIMIT)
         except (OSError, subprocess.TimeoutExpired) as error:
@@ -163,6 +173,15 @@ def report(database, spef):
                   f"worst {worst[1]:+4.0f} ps ({worst[2]} against {worst[3]}) within {SKEW_BOUND_PS:.0f}")
             if not ok:
                 failures.append(f"{corner} {macro['name']}: {worst[2]} is clocked {worst[1]:+.0f} ps from {worst[3]}")
+            capture = macro["capture"]
+            if not capture:
+                failures.append(f"{corner} {macro['name']}: no capture register found at the outputs")
+                continue
+            first_pin = min(pins.values())
+            skews = [registers[name] - first_pin for name in capture if name in registers]
+            print(f"      {'':16s} clock pin slew {macro['slew']:4.0f} ps, {len(capture)} capture registers "
+                  f"{min(skews):+4.0f} to {max(skews):+4.0f} ps (mean {sum(skews) / len(skews):+4.0f}) after the pin, "
+                  f"worst capture setup slack {min(capture.values()):+.3f} ns")
     return failures
 
 
@@ -170,6 +189,7 @@ def main():
     parser = argparse.ArgumentParser(description="SRAM clock pins against their pin registers.")
     parser.add_argument("database", help="database with a built clock tree, e.g. build/cts/acq.odb")
     parser.add_argument("spef", nargs="?", help="extracted parasitics, else placement estimates")
+    parser.add_argument("--sdc", default="flow/acq.sdc", help="constraints, from the project's root")
     parser.add_argument("--corner", choices=CORNERS, help=argparse.SUPPRESS)
     arguments = parser.parse_args()
     os.environ.setdefault("FLOW_HOME", "/opt/orfs/flow")
@@ -177,14 +197,14 @@ def main():
     database = os.path.abspath(arguments.database)
     spef = os.path.abspath(arguments.spef) if arguments.spef else None
     if arguments.corner:
-        print("CLOCKS " + json.dumps(measure(database, arguments.corner, spef)))
+        print("CLOCKS " + json.dumps(measure(database, arguments.corner, spef, arguments.sdc)))
         return
     failures = []
     try:
         for path in [database] + ([spef] if spef else []):
             if not os.path.isfile(path):
                 raise FileNotFoundError(path)
-        failures = report(database, spef)
+        failures = report(database, spef, arguments.sdc)
     except Exception:
         traceback.print_exc()
         failures.append("the check could not run")

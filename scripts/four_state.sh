@@ -35,6 +35,9 @@ sram_models=(
 design=${FOUR_STATE_DESIGN:-design.json}
 [ -f "$design" ] || fail "no design file $design"
 include=$(python3 -c 'import json, sys; print(" ".join("-I" + path for path in json.load(open(sys.argv[1]))["inc"]))' "$design")
+periods=$(python3 -c 'import json, sys; print(" ".join("-D%s_PERIOD_NS=%s" % (clock["port"].upper(), clock["period_ns"]) for clock in json.load(open(sys.argv[1]))["clocks"]))' "$design") \
+    || fail "$design gives no clock periods"
+[[ "$periods" == *-DCLK_ACQ_PERIOD_NS=*-DHCLK_PERIOD_NS=* ]] || fail "$design gives no period for clk_acq and hclk"
 for macro in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$design"); do
     sram_models+=("$sram_dir/$macro.v")
 done
@@ -51,7 +54,7 @@ simulate() {
     shift
     local log=$work/$name.log
     echo "running $name"
-    iverilog -g2012 -DFUNCTIONAL $include -s four_state_tb -o "$work/$name.vvp" \
+    iverilog -g2012 -DFUNCTIONAL $periods $include -s four_state_tb -o "$work/$name.vvp" \
         tests/four_state/four_state_tb.sv "$@" "${sram_models[@]}" >"$work/$name.compile.log" 2>&1 \
         || { grep -v "sorry: \(ifnone\|constant selects\)" "$work/$name.compile.log" | tail -20; \
              fail "$name: iverilog failed, see $work/$name.compile.log"; }

@@ -2,8 +2,9 @@
 
 module four_state_tb;
 
-  localparam realtime ACQ_HALF  = 4.715ns;
-  localparam realtime HCLK_HALF = 10ns;
+  // The script gives both periods from the design file.
+  localparam realtime ACQ_HALF  = `CLK_ACQ_PERIOD_NS * 0.5ns;
+  localparam realtime HCLK_HALF = `HCLK_PERIOD_NS * 0.5ns;
   localparam int      READY_LIMIT = 400;     // clk_acq cycles from release to cm_req_ready
   localparam int      RESULT_LIMIT = 400;
 

@@ -32,7 +32,7 @@ names another run. Its verdict is SIGNOFF PASS at level acq in both modes, and
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench, bit for bit against the model | every run passes | 11 of 11 runs pass on the RTL, and on the synthesized and final netlists from four starts each | signoff-5 (bench, gatesim) |
-| Search of 32 PRNs, ±6 kHz in 500 Hz steps | 106,000 + 32 prn_cycles ≤ 8,480,000 | 6,175,056 cycles (58.3 ms), prn_cycles 189,658 | signoff-5 (goals) |
+| Search of 32 PRNs, ±6 kHz in 500 Hz steps | 106,000 + 32 prn_cycles ≤ 8,480,000 | 6,175,056 cycles (58.2 ms), prn_cycles 189,658 | signoff-5 (goals) |
 | Hypothesis pair | about 15,000 cycles | 13,399 cycles | signoff-5 (bench `test=workload`) |
 | Coverage | 90% lines and branches | 99.82% lines, 99.60% branches | signoff-5 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | signoff-5 |
