@@ -169,5 +169,6 @@ says what has run so far.
      - The interface note states a lag of up to four ``hclk`` cycles, and the
        hand-off note lists it as a change of release 1.1.
      - bench run ``test=status_lag`` on the patched RTL, which checks the
-       four-cycle bound and fails when held to three
-     - passes with a measured lag of 4 cycles (3 on release 1.0's RTL), fails when held to three
+       four-cycle bound, counted from the bit's change in ``clk_acq``, at
+       rises and falls of both bits, and fails when held to three
+     - passes with a lag of 4 cycles at every rise and fall in eco-rtl-5 and, at 8.55 ns, in g117-rtl-1 (3 on release 1.0's RTL for the falls at ``rst_acq_n``); fails when held to three (bench-r6)

@@ -391,9 +391,9 @@ that shows it.
    * - worst hold inside the block, fast (``u_lane1.u_specmul.spectrum_element[10]`` to ``u_spec0.rd_addr_q[9]``, untouched by the ECO)
      - +0.019 ns
      - signoff-7
-   * - a status change reaches a read one ``hclk`` cycle later than in release 1.0 (interface note, Registers)
-     - up to 4 cycles
-     - bench run ``test=status_lag``
+   * - a status change reaches a read one ``hclk`` cycle later than in release 1.0, counted from the ``clk_acq`` edge at which the bit changes (interface note, Registers)
+     - up to 4 cycles, and 5 from the edge that takes a request or the last result
+     - bench run ``test=status_lag`` in eco-rtl-5
    * - the input checks of the Liberty views carry the block's OCV, so without derates they read pessimistic
      - up to 213.7 ps (slow) and 93.7 ps (fast)
      - views-5

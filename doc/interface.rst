@@ -308,12 +308,31 @@ next state, so a write whose data phase ends on the same edge is already in
 it, byte lanes included, and ``hrdata`` leaves from a register. Outside the
 data phase of a read, ``hrdata`` reads 0.
 
-Status bits cross from ``clk_acq`` through two-flop synchronizers, and a read
-takes them from the synchronizer outputs, so a status change can take up to
-four ``hclk`` cycles to reach a read. Counting the rising ``hclk`` edges after
-the change, a read whose data phase ends at the fourth of them or later
-returns the new value. Release 1.0 selected the word in the data phase and
-took three.
+Each status bit is a register on ``clk_acq`` and changes at the port events
+in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Rises
+     - Falls
+   * - ``ENGINE_READY``
+     - on the ``clk_acq`` edge at which ``cm_req_ready`` first rises after the release of ``rst_acq_n``
+     - when ``rst_acq_n`` is asserted
+   * - ``BUSY``
+     - on the ``clk_acq`` edge after the one that takes a request
+     - on the ``clk_acq`` edge after the one that takes the result marked ``last``, and when ``rst_acq_n`` is asserted
+
+The bits cross to ``hclk`` through two-flop synchronizers, and a read takes
+them from the synchronizer outputs. Counting the rising ``hclk`` edges after a
+bit changes, a read whose data phase ends at the fourth of them or later
+returns the new value, so a change takes up to four ``hclk`` cycles to reach a
+read. Release 1.0 selected the word in the data phase and took three. The
+rule holds while the bit keeps its new value. When a request is taken less
+than one ``hclk`` period after the last result of the search before it,
+``BUSY`` is low for less than one ``hclk`` period, and a read may never show
+the fall.
 
 Configuration copy
 ------------------

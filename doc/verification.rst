@@ -46,7 +46,7 @@ Bench runs
    * - ``test=engine_reset +hclk_phase_ns=14.2``
      - the engine reset run at another ``hclk`` phase
    * - ``test=status_lag`` (release 1.1)
-     - reads of ``ID``, ``CONFIG`` and ``STATUS`` in the first cycles after ``hresetn`` ends; ``STATUS`` read back to back while ``rst_acq_n`` is asserted, once with the engine idle and once in a search's capture, with every read that ends at the fourth rising ``hclk`` edge after the change or later held to the new value (E3)
+     - reads of ``ID``, ``CONFIG`` and ``STATUS`` in the first cycles after ``hresetn`` ends; ``STATUS`` read back to back while ``rst_acq_n`` is asserted or released, while a request is taken and while the last result of a search is taken, with every read that ends at the fourth rising ``hclk`` edge after the bit's change or later held to the new value (E3)
 
 Every run checks the port protocol throughout, and samples are offered in the
 cycle right after the request in most runs (R12). Assertions in the RTL check
@@ -56,35 +56,159 @@ address before its copy (R7).
 Release 1.1
 -----------
 
-Release 1.1 changes the AHB read path. The RTL change and the bench case
-``test=status_lag`` are patches in ``eco/``, which ``make eco-design`` applies
-to a copy of ``rtl/``, ``tb/`` and ``design.json`` under ``build/eco1/src``.
-The locked bench runs unchanged on the patched RTL, and the patch adds only
-the new run, so the bench has twelve runs.
+Release 1.1 changes the AHB read path. The RTL change and the bench changes
+are patches in ``eco/``, which ``make eco-design`` applies to a copy of
+``rtl/``, ``tb/`` and ``design.json`` under ``build/eco1/src``. The bench
+patch adds the twelfth run, ``test=status_lag``, and a check of ``hrdata`` in
+the bus monitor, which every run executes.
 
-The new run measures the lag of ``STATUS`` behind ``rst_acq_n`` and prints
-it. It reads 4 ``hclk`` cycles on the patched RTL and 3 on the RTL of release
-1.0. The bound is the plusarg ``+status_lag_cycles`` (default 4). Held to
-three on the patched RTL, the run fails as it should::
+Read data
+~~~~~~~~~
 
-    BENCH FAIL cycle 55: STATUS read ending at hclk edge 3 after rst_acq_n: expected 00000000, got 00000001 (mask 00000003, bound 3)
-    BENCH FAIL cycle 1139: STATUS read ending at hclk edge 3 after rst_acq_n: expected 00000000, got 00000003 (mask 00000003, bound 3)
+The bus monitor follows the data phase of every transfer. A read's data phase
+starts at the ``hclk`` edge that takes its address phase (``hsel`` high,
+``htrans`` NONSEQ or SEQ, ``hwrite`` low, ``hready`` high) and lasts until the
+next edge with ``hready`` high. In every other cycle, and whenever ``hresetn``
+is low, ``hrdata`` must read 0. The check is made once a cycle in all twelve
+runs, so it sees idle cycles, write data phases, IDLE and BUSY transfers,
+``hready`` held low and both resets.
 
-That run was made by hand from sign-off's Verilator build of the bench, with
-``+test=status_lag +status_lag_cycles=3`` added. The first-read check was seen
-to fail on a scratch copy of the patched RTL whose read-data register leaves
-reset one edge late. The bench does not check that ``hrdata`` reads 0 outside
-the data phase of a read. No status rise has a time that the interface note
-fixes to the cycle, so only falls caused by ``rst_acq_n`` are measured.
+Status lag
+~~~~~~~~~~
 
-In sign-off's function checks on the patched RTL (``signoff run
-signoff/acq-eco1.toml --only design,bench,coverage,mutants``, run eco-rtl-1),
-all twelve runs passed, the bench reached 99.82% of the lines and 99.60% of
-the branches, and caught 30 of 30 mutants and 17 of 20 in control logic. Four
-of the drawn mutants lie in ``acq_ahb`` or its synchronizers, and every one is
-caught, two of them by ``test=status_lag``. The three control survivors are
-the ``acq_fft`` code step and the ``acq_lane`` busy mutant below, and the
-``acq_lane`` peak clock enable stuck at 1, which costs power only.
+``test=status_lag`` reads ``STATUS`` back to back around each change below,
+and counts every change from the event at which the interface note (section
+Registers) puts the bit's own change in ``clk_acq``. A read that ends before
+the change must show the old bits (before the release of ``rst_acq_n``, for a
+rise of ``ENGINE_READY``), and a read whose data phase ends at the
+rising ``hclk`` edge ``+status_lag_cycles`` (default 4) after the change, or
+later, must show the new ones. The run prints each lag, the edge from which
+every read shows the new bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Counted from
+     - Cases
+   * - ``ENGINE_READY`` falls
+     - the assertion of ``rst_acq_n``
+     - engine idle, reset 0.35 of an ``hclk`` period after a falling edge
+   * - ``ENGINE_READY`` and ``BUSY`` fall
+     - the assertion of ``rst_acq_n``
+     - in a search's capture, reset 0.75 of a period after a falling edge
+   * - ``ENGINE_READY`` rises
+     - the rise of ``cm_req_ready``
+     - after each of the seven releases of ``rst_acq_n``
+   * - ``BUSY`` rises
+     - the ``clk_acq`` edge after the one that takes the request
+     - five requests, offered so that this edge lies 1 to 3 (twice), 5 to 7, 11 to 13 and 16 to 18 ns before a rising ``hclk`` edge
+   * - ``BUSY`` falls
+     - the ``clk_acq`` edge after the one that takes the result marked ``last``
+     - four whole searches of case ``tiny``, whose last result waits with ``cm_res_ready`` low and is then taken so that this edge lies 1 to 3, 5 to 7, 11 to 13 and 16 to 18 ns before a rising ``hclk`` edge
+
+Every change reads 4 ``hclk`` cycles on the patched RTL, at both periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Time from the change to the next rising ``hclk`` edge, 9.43 ns (eco-rtl-5)
+     - The same at 8.55 ns (g117-rtl-1)
+     - Lag (``hclk`` cycles)
+   * - ``ENGINE_READY`` falls, engine idle
+     -
+     -
+     - 4
+   * - ``ENGINE_READY`` and ``BUSY`` fall, in a capture
+     -
+     -
+     - 4
+   * - ``ENGINE_READY`` rises, seven times
+     - 5.66 to 11.19 ns
+     - 9.22 to 14.28 ns
+     - 4
+   * - ``BUSY`` rises, five times
+     - 1.55, 1.93, 5.34, 11.04 and 16.74 ns
+     - 1.27, 2.83, 6.17, 12.12 and 16.07 ns
+     - 4
+   * - ``BUSY`` falls, four times
+     - 2.64, 6.06, 11.77 and 16.33 ns
+     - 1.02, 6.82, 12.78 and 16.72 ns
+     - 4
+
+The first version of the run counted the rise of ``BUSY`` from the
+``clk_acq`` edge that takes the request. That gave 5 cycles in two of the
+four phases (run eco-rtl-2), those where the request was taken less than one
+``clk_acq`` period before a rising ``hclk`` edge. ``status_busy`` in
+``acq_seq`` is loaded from ``request_pending_q``, which that edge sets, so
+the bit changes one ``clk_acq`` cycle after it. The fall after the last
+result is one cycle behind in the same way (scratch run bench-f1). The RTL of
+release 1.1 is released and stays as it is. The four-cycle bound holds from
+the bit's own change, so the interface note was made exact instead: it now
+gives the ``clk_acq`` edge of every change, and the bench counts from that
+edge. The falls caused by ``rst_acq_n`` read 3 on the RTL of release 1.0 in
+the run's first version.
+
+The rise of ``ENGINE_READY`` is counted from ``cm_req_ready`` because both
+rise on the same ``clk_acq`` edge. Between a last result and a request taken
+right after it, ``BUSY`` can be low for less than one ``hclk`` period, and the
+run takes no request there.
+
+Broken copies
+~~~~~~~~~~~~~
+
+Each check was seen to fail on a scratch copy of the patched RTL, or with a
+tighter bound. These runs were made by hand from sign-off's Verilator build
+of the bench, with the scratch copy in place of ``build/eco1/src/rtl``. A
+delay of one ``clk_acq`` cycle shows only where it carries the change past a
+rising ``hclk`` edge, so each delayed copy fails at the changes that lie less
+than 9.43 ns before one and passes at the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - bench-h1
+     - the read-data register is loaded by reads alone, so ``hrdata`` keeps the last word after the data phase
+     - all twelve runs fail, ``test=registers`` first at cycle 34 with ``hrdata is 00000001 outside the data phase of a read``
+   * - bench-r4
+     - ``BUSY`` rises one ``clk_acq`` cycle late, and falls on time
+     - ``test=status_lag`` fails at the ``BUSY`` rises 1.55, 1.93 and 5.34 ns before ``hclk``, with a lag of 5
+   * - bench-r5
+     - ``BUSY`` falls one ``clk_acq`` cycle late, and rises on time
+     - ``test=status_lag`` fails at the ``BUSY`` falls 2.64 and 6.06 ns before ``hclk``, with a lag of 5
+   * - bench-r6
+     - none, with ``+status_lag_cycles=3``
+     - ``test=status_lag`` fails at every fall and rise, 18 lines
+   * - bench-r7
+     - ``ENGINE_READY`` rises one ``clk_acq`` cycle after ``cm_req_ready``
+     - ``test=status_lag`` fails at the ``ENGINE_READY`` rises 8.56, 7.10 and 5.66 ns before ``hclk``, with a lag of 5
+
+bench-h1 ran on the bench before the ``BUSY`` checks were changed, and the
+``hrdata`` check is the same in both. The first-read check was seen to fail
+on a scratch copy of the patched RTL whose read-data register leaves reset
+one edge late. bench-r6 gives, for example::
+
+    BENCH FAIL cycle 31232: STATUS read ending at hclk edge 3 after the BUSY fall: expected 00000001, got 00000003 (mask 00000003, bound 3)
+
+In sign-off's function checks on the patched RTL with this bench (run
+eco-rtl-5, ``signoff run signoff/acq-eco1.toml --only
+design,bench,coverage,mutants -j 4``), all twelve runs pass, the bench
+reaches 99.82% of the lines (2,164 of 2,168) and 99.60% of the branches
+(1,490 of 1,496), and catches 30 of 30 mutants and 17 of 20 in control logic.
+These are the figures of eco-rtl-1, before the new checks. Four of the drawn
+mutants lie in ``acq_ahb`` or its synchronizers, and every one is caught. The
+three control survivors are the ``acq_fft`` code step and the ``acq_lane``
+busy mutant below, and the ``acq_lane`` peak clock enable stuck at 1, which
+costs power only.
+
+The 117 MHz grade runs the same patched RTL and bench at 8.55 ns. Its
+design and bench checks pass all twelve runs (run g117-rtl-1, ``signoff run
+signoff/acq-117.toml --only design,bench -j 4``), with the lags in the table
+above. Its coverage and mutants are those of acq-eco1 and were not run again.
 
 Coverage and mutants
 --------------------

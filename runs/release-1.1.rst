@@ -204,8 +204,6 @@ What the release does not include
 
 * The worst hold slack inside the block stays +0.019 ns at the fast corner,
   on a path that the ECO did not touch.
-* The bench does not check that ``hrdata`` reads 0 outside the data phase of
-  a read, and no status rise is measured, only falls caused by ``rst_acq_n``.
 * The router of the ECO stage saw the released nets as obstructions, not as
   nets. Sign-off's routing, DRC and LVS checks ran on the whole layout and
   found nothing.

@@ -129,7 +129,7 @@ is SIGNOFF PASS in both modes, and `signoff/pending` holds no row.
 | Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks | signoff-7 |
 | Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 32 checks, record 20 of 20 | signoff-8 |
 | Locked bench on the patched RTL and both netlists | every run passes bit for bit | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | signoff-7 (bench, gatesim) |
-| STATUS lag (E3) | at most four `hclk` cycles, seen to fail at three | 4 cycles, fails when held to three (3 on the RTL of release 1.0) | bench run `test=status_lag` |
+| STATUS lag (E3) | at most four `hclk` cycles from the bit's change in `clk_acq`, seen to fail at three | 4 cycles at every rise and fall, fails when held to three (3 on the RTL of release 1.0) | bench run `test=status_lag` in eco-rtl-5 |
 | Coverage and mutants on the patched RTL | 90%; 26 of 30, 14 of 20 | 99.82% lines, 99.60% branches; 30 of 30, 17 of 20 | signoff-7 |
 | Equivalence, RTL against the final netlist | proved | both proved | signoff-7 (equiv, rtl) |
 | Frozen against final-8 | ports, pins, pin order, outline and placement unchanged | unchanged but the 28 removed cells listed | signoff-7 (frozen) |
