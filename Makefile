@@ -469,9 +469,12 @@ early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/place/$(DESIGN).odb
 
 # CONTINUOUS INTEGRATION
-ci: model-test eco-design
+# The grade's RTL is release 1.1's, so its coverage and mutants are those of
+# acq-eco1. Its bench runs at the grade's period.
+ci: model-test eco-design g117-design
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j 8 -D build=$(BUILD) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/$(DESIGN)-117.toml -j 8 -D build=$(BUILD) --only lock,design,bench
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -1,4 +1,38 @@
 source flow/settings.tcl
+
+# TREE SETTINGS
+# Release 1.0's tree was built of sg13g2_buf_16 throughout and drew a third of
+# the block's power. Here the root and trunk take sg13g2_buf_8, and each leaf
+# an sg13g2_buf_4 with at most 8 sinks. The builder's balancing buffers take
+# the root's type.
+set clock_root_buffer sg13g2_buf_8
+set clock_tree_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set wrapper_root_buffer sg13g2_buf_8
+
+# SRAM CLOCK DRIVERS
+# Each SRAM's clock pins get a driver of their own, hung higher in its
+# wrapper's subtree than the capture registers, so that the registers at its
+# outputs take their clock sram_capture_skew after the pins. The skew is held
+# between the two bounds, and every pin register within sram_register_bound
+# of the pins, inside the 150 ps of the SRAM clock rule with 20 ps left for
+# the routed wires. The levels of a subtree lie about 180 ps apart at slow, so
+# a driver may be a weaker buffer or a chain that ends in an sg13g2_buf_8,
+# which keeps the pins' slew sharp. The drivers, with their wire, take 80 to
+# 250 ps at slow.
+set sram_clock_drivers {
+    sg13g2_buf_8
+    sg13g2_buf_4
+    {sg13g2_buf_8 sg13g2_buf_8}
+    {sg13g2_buf_4 sg13g2_buf_8}
+    {sg13g2_buf_2 sg13g2_buf_8}
+}
+set sram_driver_delays {0.080 0.250}
+set sram_capture_skew 0.100
+set sram_capture_skew_bounds {0.060 0.140}
+set sram_register_bound 0.130
+
 set_thread_count $threads
 set out_dir $::env(STAGE_DIR)
 define_corners slow fast
@@ -211,10 +245,10 @@ repair_clock_nets -max_wire_length $clock_wire_length
 
 # SRAMS AHEAD OF THEIR CAPTURE REGISTERS
 # The SRAM read paths set the grade's period, with no logic between DOUT and
-# the capture registers. Each macro's clock pins get a buffer of their own,
-# driven from the net of its wrapper's subtree that puts them closest to
-# sram_capture_skew ahead of the capture registers' mean arrival. A candidate
-# is tried and measured, and kept once the skew lies within the bounds.
+# the capture registers. Each macro's clock pins get a driver of their own,
+# from the net of its wrapper's subtree that puts them closest to
+# sram_capture_skew ahead of the capture registers' mean arrival. Each
+# candidate is tried and measured with placement parasitics.
 proc pin_name {iterm} {
     set inst [string map {\\ "" [ \\[ ] \\]} [[$iterm getInst] getName]]
     return $inst/[[$iterm getMTerm] getName]
@@ -234,7 +268,62 @@ proc subtree_nets {root_net} {
     }
     return $nets
 }
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "CTS: clock net [$net getName] has no driver"
+}
+proc max_arrival {iterms} {
+    set latest 0.0
+    foreach iterm $iterms {
+        set latest [expr {max($latest, [pin_arrival $iterm])}]
+    }
+    return $latest
+}
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [pin_arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+# A driver is one buffer or a chain of them, all placed at the clock pins.
+proc hang_macro {name net driver pins x y} {
+    global block
+    set buffers {}
+    set input $net
+    foreach master $driver {
+        set index [llength $buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer$index]
+        set output [odb::dbNet_create $block ${name}$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        set input $output
+    }
+    foreach iterm $pins {
+        $iterm connect $input
+    }
+    return $buffers
+}
+proc unhang_macro {buffers pins} {
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    foreach buffer $buffers {
+        set net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
 lassign $sram_capture_skew_bounds skew_low skew_high
+lassign $sram_driver_delays driver_fastest driver_slowest
 dict for {macro pins} $clocked {
     lassign [dict get $subtrees $macro] registers root_net
     set capture {}
@@ -259,48 +348,52 @@ dict for {macro pins} $clocked {
         incr y [expr {[$box yCenter] / [llength $pins]}]
     }
     set name [$macro getName]_clock
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_buffer]
-    set buffer_net [odb::dbNet_create $block $name]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm X] connect $buffer_net
-    foreach iterm $pins {
-        $iterm connect $buffer_net
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set capture_pins [lmap inst $capture {$inst findITerm CLK}]
+    set register_pins [lmap inst $registers {$inst findITerm CLK}]
+    estimate_parasitics -placement
+    set capture_arrival [mean_arrival $capture_pins]
 
-    # Candidates, from the subtree's root down, with room for one more load.
+    # Candidates, from the subtree's root down, with room for one more load
+    # and an arrival that a driver can bring into the bounds, and for each the
+    # drivers from the fastest. A slower driver only makes the pins later, so
+    # a net is left once the skew falls below the aim. Of the drivers tried,
+    # the one nearest the aim wins, and no pin register may lag the pins by
+    # more than sram_register_bound.
     set best ""
     foreach net [subtree_nets $root_net] {
-        if {[llength [clock_net_loads $net]] >= $max_fanout} {
+        set lead [expr {$capture_arrival - [pin_arrival [net_driver $net]]}]
+        if {[llength [clock_net_loads $net]] >= $max_fanout || $lead < $skew_low + $driver_fastest
+                || $lead > $skew_high + $driver_slowest} {
             continue
         }
-        [$buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        set capture_arrival 0.0
-        foreach inst $capture {
-            set capture_arrival [expr {$capture_arrival + [pin_arrival [$inst findITerm CLK]] / [llength $capture]}]
+        foreach driver $sram_clock_drivers {
+            set buffers [hang_macro $name $net $driver $pins $x $y]
+            estimate_parasitics -placement
+            set pin_time [pin_arrival [lindex $pins 0]]
+            set skew [expr {[mean_arrival $capture_pins] - $pin_time}]
+            set lag [expr {[max_arrival $register_pins] - $pin_time}]
+            puts "CTS [$macro getName] from [$net getName] by $driver: capture registers [format %.3f $skew] ns\
+                after the clock pins, the last pin register [format %.3f $lag] ns"
+            unhang_macro $buffers $pins
+            set score [expr {abs($skew - $sram_capture_skew)}]
+            if {$skew >= $skew_low && $skew <= $skew_high && $lag <= $sram_register_bound
+                    && ($best eq "" || $score < [lindex $best 2])} {
+                set best [list $net $driver $score $skew]
+            }
+            if {$skew <= $sram_capture_skew} {
+                break
+            }
         }
-        set skew [expr {$capture_arrival - [pin_arrival [lindex $pins 0]]}]
-        puts "CTS [$macro getName] from [$net getName]: capture registers [format %.3f $skew] ns after the clock pins"
-        set score [expr {abs($skew - $sram_capture_skew)}]
-        if {$best eq "" || $score < [lindex $best 1]} {
-            set best [list $net $score $skew]
-        }
-        [$buffer findITerm A] disconnect
-        if {$skew >= $skew_low && $skew <= $skew_high} {
+        if {$best ne ""} {
             break
         }
     }
     if {$best eq ""} {
-        error "CTS: [$macro getName] finds no subtree net with room for its clock buffer"
+        error "CTS: [$macro getName] finds no driver within $sram_capture_skew_bounds and $sram_register_bound ns"
     }
-    lassign $best net score skew
-    [$buffer findITerm A] connect $net
-    puts "CTS [$macro getName] hangs on [$net getName], capture registers [format %.3f $skew] ns after the clock pins"
-    if {$skew < $skew_low || $skew > $skew_high} {
-        error "CTS: [$macro getName] capture skew [format %.3f $skew] ns lies outside $sram_capture_skew_bounds"
-    }
+    lassign $best net driver score skew
+    hang_macro $name $net $driver $pins $x $y
+    puts "CTS [$macro getName] hangs on [$net getName] by $driver, capture registers [format %.3f $skew] ns after the clock pins"
 }
 global_connect
 
