@@ -39,7 +39,7 @@ define timed
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 views check-views signoff picture check-floorplan early ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 views check-views signoff signoff-acq signoff-eco1 signoff-117 picture check-floorplan early ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -450,12 +450,25 @@ define own_checks
 	FOUR_STATE_WORK=$(3)/four_state FOUR_STATE_DESIGN=$(4) scripts/four_state.sh $(2) || status=1;
 endef
 
-signoff: $(BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).gds $(G117)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+# Each level is a target of its own, so that make -j 3 signoff runs the
+# release 1.0 and grade chains side by side, and each sign-off as soon as its
+# database is built.
+signoff: signoff-acq signoff-eco1 signoff-117
+
+signoff-acq: $(BUILD)/final/$(DESIGN).gds
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(call own_checks,$(BUILD)/final,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/checks,design.json,$(SDC)) \
+	exit $$status
+
+signoff-eco1: $(ECO_BUILD)/final/$(DESIGN).gds
+	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-eco1 || status=1; \
 	$(call own_checks,$(ECO_BUILD)/final,$(ECO_BUILD)/synth/$(DESIGN).v,$(ECO_BUILD)/checks,$(ECO_BUILD)/design.json,$(SDC)) \
+	exit $$status
+
+signoff-117: $(G117)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN)-117.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-117 || status=1; \
 	$(call own_checks,$(G117)/final,$(G117)/synth/$(DESIGN).v,$(G117)/checks,$(G117)/design.json,$(G117_SDC)) \
 	$(CHECK_VIEWS) $(VIEW_BUILD) || status=1; \

@@ -28,7 +28,7 @@ synchronized inside the block.
      - in
      - 1
      -
-     - Engine clock, 106 MHz
+     - Engine clock, 106 MHz (releases 1.0 and 1.1) or 117 MHz (release 1.2)
    * - ``rst_acq_n``
      - in
      - 1
@@ -112,12 +112,39 @@ synchronized inside the block.
 
 The AHB slave has no ``hburst``, ``hprot`` or ``hmastlock`` ports.
 
+Clocks
+------
+
+Every time in this note is counted in ``clk_acq`` cycles, and only the
+capture of the snapshot depends on the clock's frequency. Release 1.2 is the
+117 MHz grade of release 1.1, with the same function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``clk_acq`` period
+     - 1 ms snapshot
+     - Search of 32 PRNs
+   * - 1.0 and 1.1
+     - 9.43 ns (106 MHz)
+     - 106,000 cycles
+     - 106,000 + 32 ``prn_cycles``, 6,175,056 cycles (58.2 ms)
+   * - 1.2
+     - 8.55 ns (117 MHz)
+     - 116,960 cycles
+     - 116,960 + 32 ``prn_cycles``, 6,186,016 cycles (52.9 ms)
+
+``prn_cycles`` is 189,658 in the workload run of the bench. ``clk_acq`` may
+also run slower than its grade. A search of 32 PRNs stays within 80 ms down
+to 76.8 MHz (13.0 ns). ``hclk`` runs at up to 50 MHz in every release.
+
 Sample port
 -----------
 
 The front end sends one sample in each cycle in which ``smp_valid`` is high,
 at most one a cycle. At 2.048 Msps that is one sample every 51.76 cycles on
-average. Each component is coded in sign and magnitude:
+average at 106 MHz, and every 57.11 cycles at 117 MHz. Each component is coded in sign and magnitude:
 
 .. list-table::
    :header-rows: 1
