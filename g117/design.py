@@ -17,7 +17,8 @@ design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
 
 # CLOCK
-# The bench runs at the grade's period too. Its own default is release 1.0's.
+# The grade's bench has no period of its own. Sign-off hands it +period_ns
+# from the clock, and each run names it too, for runs made by hand.
 for clock in design["clocks"]:
     if clock["port"] == "clk_acq":
         clock["period_ns"] = period
