@@ -369,11 +369,20 @@ $(G117)/eco/inputs.sha: $(G117)/route/slices.rpt FORCE
 $(G117)/eco/$(DESIGN).odb: $(G117)/eco/inputs.sha
 	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(G117)/route/$(DESIGN).odb STAGE_SCRIPT=flow/eco.tcl $(G117_STAGE))
 
-$(G117)/final/inputs.sha: $(G117)/eco/slices.rpt FORCE
-	$(call digest,$(G117)/eco/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+# A net that sign-off's routing check faulted is routed again with every
+# other wire held in place (g117/route_fix.py).
+$(G117)/fix/inputs.sha: $(G117)/eco/slices.rpt FORCE
+	$(call digest,$(G117)/eco/inputs.sha g117/route_fix.py flow/held_shapes.py $(SETTINGS))
+
+$(G117)/fix/$(DESIGN).odb: $(G117)/fix/inputs.sha
+	$(call timed,fix,STAGE_DIR=$(@D) INPUT_DB=$(G117)/eco/$(DESIGN).odb KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
+	    $(OPENROAD_PYTHON) g117/route_fix.py)
+
+$(G117)/final/inputs.sha: $(G117)/fix/slices.rpt FORCE
+	$(call digest,$(G117)/fix/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
 
 $(G117)/final/$(DESIGN).odb: $(G117)/final/inputs.sha
-	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(G117)/eco/$(DESIGN).odb STAGE_SCRIPT=flow/final.tcl $(G117_STAGE))
+	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(G117)/fix/$(DESIGN).odb STAGE_SCRIPT=flow/final.tcl $(G117_STAGE))
 
 $(G117)/final/$(DESIGN).gds: $(G117)/final/$(DESIGN).odb
 	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(G117)/final/$(DESIGN).def $@)

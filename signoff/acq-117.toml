@@ -84,7 +84,7 @@ reason = "reserved request bits are ignored, NONSEQ and SEQ are served alike, no
 # TopMetal1 pins. Those crossings are power.sources in signoff/acq.feed.toml,
 # which scripts/feed_points.py writes from a database with the grid.
 [power]
-workload = "test=workload"
+workload = "+test=workload"
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The specification budgets the scan ports in mode shift only. In mode func
