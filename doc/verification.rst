@@ -205,10 +205,20 @@ three control survivors are the ``acq_fft`` code step and the ``acq_lane``
 busy mutant below, and the ``acq_lane`` peak clock enable stuck at 1, which
 costs power only.
 
-The 117 MHz grade runs the same patched RTL and bench at 8.55 ns. Its
-design and bench checks pass all twelve runs (run g117-rtl-1, ``signoff run
-signoff/acq-117.toml --only design,bench -j 4``), with the lags in the table
-above. Its coverage and mutants are those of acq-eco1 and were not run again.
+The 117 MHz grade runs the same patched RTL at 8.55 ns, with one more patch
+to the bench, ``g117/bench_clock.patch``. The locked bench takes its clock
+period from ``+period_ns`` with 9.43 ns as its default, and paces the
+workload's samples at 2,048 every 106,000 cycles whatever the period. The
+grade's copy has no default, so a run without ``+period_ns`` stops (seen once
+by hand on sign-off's Verilator build of the grade's bench, with ``+test=arith``
+alone: ``the grade's bench needs +period_ns``), and it paces the samples at
+2,048 every 116,960 cycles, one millisecond at 8.55 ns. Its design and bench
+checks pass all twelve runs (run g117-rtl-1 before the patch and so-bench4
+with it, ``signoff run signoff/acq-117.toml --only design,bench -j 4``), with
+the lags in the table above and a capture of 116,923 cycles. Its coverage and
+mutants ran in the grade's whole sign-off runs (signoff-9: 99.82% of lines,
+99.60% of branches, 30 of 30 mutants and 17 of 20 in control, the same three
+survivors).
 
 Coverage and mutants
 --------------------

@@ -1,5 +1,31 @@
 # Changelog
 
+## 1.2
+
+The 117 MHz grade of release 1.1: a new implementation of the same RTL in the
+same pins and outline, with ``clk_acq`` at 8.55 ns, signed off by its own
+configuration, ``signoff/acq-117.toml`` (run record Release 1.2).
+
+- RTL: release 1.1's, unchanged.
+- Bench: the read-path patch in ``eco/`` now also holds ``hrdata`` to 0
+  outside a read's data phase in every run, and checks the rises of both
+  status bits and the fall of ``BUSY`` after a search in ``test=status_lag``.
+  The grade's own patch (``g117/bench_clock.patch``) takes the period from
+  ``+period_ns`` alone and paces samples at 2.048 Msps of that clock.
+- Flow: the grade's period and margins in ``g117/settings.tcl``, its SDC in
+  ``g117/acq.sdc``, read in place of the release's by ``g117/stage.tcl``, and
+  its build in ``build/g117``. The clock tree stage ``g117/cts.tcl`` builds
+  the tree of sg13g2_buf_8 and sg13g2_buf_4 in place of sg13g2_buf_16, and
+  clocks each SRAM about 0.1 ns ahead of its capture registers.
+- Views: those of release 1.2. Scan chains, clock insertion, antenna figures
+  and every timing view changed, so the chip must redo its clock balance,
+  scan patterns, antenna check and timing (hand-off note).
+- Docs: the interface note gives each grade's clock and the ``clk_acq`` edge
+  of each status change. The README gives 6,175,056 cycles at 9.43 ns as
+  58.2 ms, not 58.3 ms.
+- Build: ``make signoff`` builds and signs off releases 1.0, 1.1 and 1.2, one
+  target each, so that ``make -j 3 signoff`` runs them side by side.
+
 ## 1.1
 
 An ECO on release 1.0, signed off by its own sign-off configuration,
