@@ -369,30 +369,11 @@ $(G117)/eco/inputs.sha: $(G117)/route/slices.rpt FORCE
 $(G117)/eco/$(DESIGN).odb: $(G117)/eco/inputs.sha
 	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(G117)/route/$(DESIGN).odb STAGE_SCRIPT=flow/eco.tcl $(G117_STAGE))
 
-# Two nets that signoff-9 faulted are routed again, each in a pass of its own
-# with every other wire held in place (g117/route_fix.py). _37372_ had a
-# TopMetal1 spacing fault with u_lane0.u_specmul.spectrum_element[2] at
-# 1403.7, 707.1 um that the router had not reported. The repair stage's full
-# reroute took _00611_, from _56952_ to u_lane0.u_specmul.spectrum_element[10]
-# 450 um away, on a detour of 886 um, with 2.60 ns of slew at slow against the
-# limit of 2.51 ns. Routed again alone it still takes 877 um, round the
-# middle SRAM row, and passes. Routed together, in one window, _37372_ kept a
-# short to a VDD strap.
-G117_FIX_RUN = STAGE_DIR=$(1) INPUT_DB=$(2) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(OPENROAD_PYTHON) g117/route_fix.py $(3)
-
-$(G117)/fix/inputs.sha: $(G117)/eco/slices.rpt FORCE
-	$(call digest,$(G117)/eco/inputs.sha g117/route_fix.py flow/held_shapes.py $(SETTINGS))
-
-$(G117)/fix/$(DESIGN).odb: $(G117)/fix/inputs.sha
-	@mkdir -p $(@D)/first
-	$(call timed,fix,($(call G117_FIX_RUN,$(@D)/first,$(G117)/eco/$(DESIGN).odb,_37372_) && \
-	    $(call G117_FIX_RUN,$(@D),$(@D)/first/$(DESIGN).odb,_00611_)))
-
-$(G117)/final/inputs.sha: $(G117)/fix/slices.rpt FORCE
-	$(call digest,$(G117)/fix/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+$(G117)/final/inputs.sha: $(G117)/eco/slices.rpt FORCE
+	$(call digest,$(G117)/eco/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
 
 $(G117)/final/$(DESIGN).odb: $(G117)/final/inputs.sha
-	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(G117)/fix/$(DESIGN).odb STAGE_SCRIPT=flow/final.tcl $(G117_STAGE))
+	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(G117)/eco/$(DESIGN).odb STAGE_SCRIPT=flow/final.tcl $(G117_STAGE))
 
 $(G117)/final/$(DESIGN).gds: $(G117)/final/$(DESIGN).odb
 	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(G117)/final/$(DESIGN).def $@)

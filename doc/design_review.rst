@@ -6,9 +6,10 @@ through it: ordinary searches, limits, errors, resets of one domain, and the
 timing and area budgets. The table keeps each fault that could be shown, the
 fix that went into the plan, and the test or run that covers it. Rows R1 to R10
 come from the first review of the plan, rows R11 to R13 from a second reading of
-the plan and the requirements, and rows E1 to E3 from the review of the plan of
-release 1.1, the ECO that reads AHB data from a register. The status column
-says what has run so far.
+the plan and the requirements, rows E1 to E3 from the review of the plan of
+release 1.1, the ECO that reads AHB data from a register, and rows G1 to G5
+from the review of the plan of release 1.2, the 117 MHz grade. The status
+column says what has run so far.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,65 @@ says what has run so far.
        four-cycle bound, counted from the bit's change in ``clk_acq``, at
        rises and falls of both bits, and fails when held to three
      - passes with a lag of 4 cycles at every rise and fall in eco-rtl-5 and, at 8.55 ns, in g117-rtl-1 (3 on release 1.0's RTL for the falls at ``rst_acq_n``); fails when held to three (bench-r6)
+   * - G1
+     - The plan took the 2P SRAM's clock-to-output as 7.41 to 7.60 ns and
+       left out the capture register's setup. The Liberty table reaches
+       7.71 ns (8.10 ns derated), and sg13g2_sdfrbpq_1 needs 0.32 ns of setup
+       at slow, so the DOUT capture paths fail below about 8.49 ns with
+       release 1.0's clocking.
+     - high
+     - The grade is 8.55 ns, from the measured slack. Each SRAM's clock pins
+       get a driver of their own, about 0.1 ns ahead of the capture registers
+       and within the 150 ps of the SRAM clock rule, and the paths behind
+       the capture registers give up that time.
+     - worst DOUT capture slack of each macro at slow, with the clock pin
+       slew and the skew to its capture registers, at placement, after
+       routing and in sign-off (``scripts/clock_report.py`` and the run
+       record of the grade)
+     - 2P macros' worst DOUT capture slack +0.148 ns placed (paths-1), +0.138 to +0.149 ns routed (own-117) and +0.137 to +0.150 ns with sign-off's SPEF (paths-4), against +0.063 ns with release 1.1's clocking; capture registers 45 to 68 ps after the clock pins, every pin register within 116 ps; clock pin slew 46 to 72 ps at slow
+   * - G2
+     - With release 1.2's views in ``views/``, the ``[[rebuilt]]`` entries of
+       acq-eco1 compare them with views built from release 1.1's database
+       and fail.
+     - high
+     - ``views/`` holds the latest release's views, the ``[[rebuilt]]``
+       entries move to acq-117, and release 1.1's views stay in its tag.
+     - the whole sign-off runs of acq, acq-eco1 and acq-117 in one ``make
+       signoff``
+     - acq-eco1 without ``[[rebuilt]]`` passes on the ECO's database (signoff-12), acq-117's ``[[rebuilt]]`` pass with the grade's views (signoff-9, 5 of 5), acq passes on final-8 in rebuild-3; acq-117 itself fails on two routing faults (signoff/pending), and one ``make signoff`` over all three from an empty folder was not run
+   * - G3
+     - The grade's period and margins in ``flow/settings.tcl``, the release's
+       scripts or ``eco/`` would change the inputs of every stage of release
+       1.0 and 1.1, and rebuild final-8 differently.
+     - high
+     - The grade's period and margins are in ``g117/settings.tcl``, read
+       after the release's by ``g117/stage.tcl``, its SDC is
+       ``g117/acq.sdc`` and its patches lie in ``g117/``, applied after
+       ``eco/``.
+     - a rebuild from an empty folder in which final-8 and the release 1.1
+       database come out bit for bit
+     - rebuild-3: final-8, the ECO's route and final databases and the grade's databases up to detailed routing equal the cached ones bit for bit
+   * - G4
+     - "Same footprint, either clock" promised the chip too much. A new
+       implementation changes the clock insertion, the chain lengths, the
+       LEF antenna figures and every view.
+     - medium
+     - The hand-off note says that release 1.2 matches release 1.1 in pins
+       and footprint only, and lists what the chip must redo, each with its
+       figure.
+     - the hand-off note's figures from release 1.2's views, checked by
+       ``scripts/check_views.py`` against the grade's flat timing at 8.55 ns
+     - hand-off note with figures from views-9, which passes ``check_views.py`` at 8.55 ns (outputs within 1.0 ps nominal and 1.1 ps derated, inputs within 0.1 ps, 213 of 213 antenna figures)
+   * - G5
+     - Figures tied to 9.43 ns stay on the grade's path: ``synth_clock_ps``
+       9430, the four-state bench's half period, the search goal's 106,000
+       cycles of capture, and 58.3 ms in the README for 6,175,056 cycles at
+       9.43 ns (58.2 ms).
+     - medium
+     - One setting, ``acq_period_ns`` in ``g117/settings.tcl``, gives the
+       period to synthesis, the SDC, the grade's design file, the four-state
+       bench and the view check, and the goal counts 116,960 cycles of
+       capture.
+     - a search of the grade's flow and checks for 9.43 and 9430, and the
+       goal in acq-117's whole run
+     - no 9.43, 9430 or 4.715 in ``g117/`` or ``build/g117/design.json`` but a line the grade's bench patch removes; the goal passes in signoff-9 with 6,186,016 cycles

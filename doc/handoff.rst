@@ -2,18 +2,43 @@ Fagersta-ACQ hand-off
 =====================
 
 Fagersta-ACQ is one flat IHP SG13G2 macro with eight SRAMs, clocked at
-106 MHz on ``clk_acq`` and 50 MHz on ``hclk``. The chip places it as a hard
+117 MHz on ``clk_acq`` and 50 MHz on ``hclk`` in release 1.2. The chip places it as a hard
 block and builds on the views in ``views/``: the LEF abstract, a Liberty model
 at the slow and the fast corner, the final netlist with and without supply
 pins, the SPEF of each corner, the SDC of each mode and the GDS.
 ``views/README.rst`` says how each is made. This note is for the engineer who
 places the macro on the chip.
 
-The views are those of release 1.1, an ECO on final-8 (the database of
-release 1.0) that reads AHB data from a register (run record Release 1.1).
-Every figure here comes from the ECO's database, through its views (tested in
-run views-5), its whole sign-off run signoff-7 or the project's own checks,
-unless a row names final-8 and its runs views-4 or signoff-5.
+The views are those of release 1.2, the 117 MHz grade of release 1.1 (run
+record Release 1.2). Every figure here comes from the grade's final database,
+through its views (tested in run views-9), its whole sign-off run signoff-9
+or the project's own checks, unless a row names an earlier release.
+
+Release 1.2 matches release 1.1 in its function, pins and footprint only. It
+is a new implementation, with its own placement, clock tree, scan chains and
+routing, so a chip that used release 1.1 must redo the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What the chip redoes
+     - Release 1.1
+     - Release 1.2
+   * - balance its ``clk_acq`` tree against the block's insertion at slow (views)
+     - 2.285 to 3.314 ns
+     - 2.626 to 3.708 ns
+   * - bound the wire of ``rst_acq_n`` to one ``clk_acq`` period
+     - 9.43 ns
+     - 8.55 ns
+   * - generate scan patterns for all eight chains from the new netlist
+     - 681, 6 x 682 and 34 flops
+     - 681, 6 x 682 and 34 flops, in a new order
+   * - run its antenna check with the new LEF
+     - ``hclk`` has the highest metal to gate ratio, 56.0
+     - ``hclk`` has the highest metal to gate ratio, 146.4
+   * - time the block from the new views (Liberty, netlist, SPEF)
+     - views-5
+     - views-9
 
 Outline and pins
 ----------------
@@ -64,7 +89,7 @@ Clocks
      - Mode func
      - Mode shift
    * - ``clk_acq``
-     - 9.43 ns
+     - 8.55 ns
      - 40 ns
    * - ``hclk``
      - 20 ns, asynchronous to ``clk_acq``
@@ -85,29 +110,29 @@ its registers, which sign-off measures.
      - Insertion in the view, earliest to latest register (rise)
    * - ``clk_acq``
      - slow_1p08V_125C
-     - 2.285 to 3.316 ns
+     - 2.626 to 3.708 ns
    * - ``clk_acq``
      - fast_1p32V_m40C
-     - 1.020 to 1.480 ns
+     - 1.109 to 1.571 ns
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.246 to 0.258 ns
+     - 0.320 to 0.340 ns
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.115 to 0.123 ns
+     - 0.139 to 0.148 ns
 
-The insertion is that of the views of release 1.1 (views-5), nominal and from
+The insertion is that of the views of release 1.2 (views-9), nominal and from
 a sharp edge at the clock pin. The mean arrival of ``clk_acq`` at the
-registers, which sign-off measures, is 2.881 ns at slow and 1.260 ns at fast,
-and that of ``hclk`` 0.374 ns and 0.157 ns (signoff-7), against 0.351 ns and
-0.146 ns in release 1.0 (signoff-5), because the 14 read-data registers hang
-on two leaf buffers of their own. It is later than the
-insertion of the view, because sign-off derates the tree and counts from the
-sg13g2_buf_4 that the block's SDC puts on every input, the clocks included.
+registers, which sign-off measures, is 3.209 ns at slow and 1.321 ns at fast, and that of ``hclk``
+0.480 ns and 0.187 ns (signoff-9). It is later than the insertion of the view, because
+sign-off derates the tree and counts from the sg13g2_buf_4 that the block's
+SDC puts on every input, the clocks included. The grade's tree is built of
+sg13g2_buf_8 and sg13g2_buf_4 where release 1.1's was built of
+sg13g2_buf_16, so its insertion is 0.34 to 0.39 ns longer at slow.
 
 The chip must balance the registers that talk to the block against this
 insertion. Its ``clk_acq`` tree must reach the macro's clock pin earlier than
-those registers by 2.3 to 3.3 ns at slow, or 1.0 to 1.5 ns at fast. The ratio
+those registers by 2.6 to 3.7 ns at slow, or 1.1 to 1.6 ns at fast. The ratio
 between the corners (about 2.2) will differ from that of the chip's own tree,
 so the balance can be exact at one corner only, and the rest appears as skew
 at the sample and channel-manager ports. The ``hclk`` insertion is small.
@@ -153,10 +178,9 @@ block's timing by sg13g2_buf_4 and loaded with 20 fF. The chip's drivers must
 be at least that strong and its loads no larger.
 
 Seen from the chip, at the macro's pins and against the clock at the macro's
-clock pin, the views give these worst figures: views-4 for the sample and
-channel-manager ports, which release 1.1 did not change, and views-5 for the
-AHB-Lite port. The input figures of views-5 include the block's OCV. A
-negative setup time is caused by the clock insertion.
+clock pin, the views of release 1.2 (views-9) give these worst figures. The
+input figures include the block's OCV. A negative setup time is caused by the
+clock insertion.
 
 .. list-table::
    :header-rows: 1
@@ -168,34 +192,34 @@ negative setup time is caused by the clock insertion.
      - Clock to output at 20 fF
    * - sample
      - slow
-     - -1.088 ns
-     - 1.906 ns
+     - -1.953 ns
+     - 2.522 ns
      -
    * - sample
      - fast
-     - -0.575 ns
-     - 0.890 ns
+     - -0.816 ns
+     - 1.047 ns
      -
    * - channel manager
      - slow
-     - -0.933 ns
-     - 2.100 ns
-     - 3.494 to 3.979 ns
+     - -1.184 ns
+     - 2.422 ns
+     - 3.604 to 4.240 ns
    * - channel manager
      - fast
-     - -0.528 ns
-     - 0.968 ns
-     - 1.525 to 1.753 ns
+     - -0.501 ns
+     - 1.037 ns
+     - 1.511 to 1.779 ns
    * - AHB-Lite
      - slow
-     - 3.632 ns
-     - -0.272 ns
-     - 0.909 to 1.230 ns
+     - 3.843 ns
+     - -0.223 ns
+     - 0.830 to 1.199 ns
    * - AHB-Lite
      - fast
-     - 1.346 ns
-     - -0.097 ns
-     - 0.376 to 0.488 ns
+     - 1.339 ns
+     - -0.081 ns
+     - 0.350 to 0.472 ns
 
 Using the timing views
 ----------------------
@@ -210,19 +234,20 @@ models are nominal, with one exception:
   block's flat timing.
 * The setup, hold and recovery arcs of the inputs would not derate, so each
   is moved by the difference between the block's derated and nominal flat
-  slack of that input (``flow/input_ocv.tcl``), 21 to 214 ps at slow and 9 to
-  94 ps at fast. The input checks from the view therefore equal the block's
-  derated flat timing, with or without the chip's derates, and lie up to
-  213.7 ps (slow) and 93.7 ps (fast) below its nominal flat timing.
+  slack of that input (``flow/input_ocv.tcl``), 27.1 to 228.5 ps at slow and
+  11.5 to 96.0 ps at fast. The input checks from the view therefore equal the
+  block's derated flat timing, with or without the chip's derates, and lie up
+  to 228.5 ps (slow) and 96.0 ps (fast) below its nominal flat timing.
 * Every output leaves from a register, ``hrdata`` included since release 1.1,
   so the single delay of each arc serves setup and hold alike.
 
-In views-5 (``scripts/check_views.py`` on the ECO's database) the 172 output
-checks agreed with flat timing within 1.4 ps nominal and 1.5 ps derated, and
-the 109 input checks with derated flat timing within 0.1 ps, at both corners.
-In release 1.0 (views-4) the ``hrdata`` hold slack from the view was up to
-971.8 ps (slow) and 324.0 ps (fast) too high and the derated input checks up
-to 213.7 ps and 93.8 ps too optimistic. Sign-off of the chip should still time
+In views-9 (``scripts/check_views.py`` on the grade's database, with the
+clocks at 8.55 ns and 20 ns) the 172 output checks agreed with flat timing
+within 1.0 ps nominal and 1.1 ps derated, and the 109 input checks with
+derated flat timing within 0.1 ps, at both corners. In release 1.0 (views-4)
+the ``hrdata`` hold slack from the view was up to 971.8 ps (slow) and 324.0 ps
+(fast) too high and the derated input checks up to 213.7 ps and 93.8 ps too
+optimistic. Sign-off of the chip should still time
 the block flat from ``acq.v.gz`` and the SPEF of each corner.
 
 The LEF gives every signal pin its antenna figures from the database and the
@@ -231,8 +256,8 @@ reaches, the diffusion area of an output's driver, and the partial metal and
 cut area of the block's own wiring of the pin's net on each layer, which the
 kit's cumulative area rules use. ``scripts/check_views.py`` traces those
 areas again in the GDS and found all 213 pins equal to the database's
-(views-5). The largest ratio of metal to gate area inside the block is that of
-``hclk``.
+(views-9). The largest ratio of metal to gate area inside the block is that of
+``hclk``, 146.4 (56.0 in release 1.1).
 
 The SDC of each mode (``acq.func.sdc``, ``acq.shift.sdc``) is the block's own,
 with its port delays referred to the register nearest the mean clock arrival.
@@ -263,7 +288,8 @@ Either reset may be asserted alone, at any time, and the interface note
 engine takes a request only after its first configuration copy, so
 ``cm_req_ready`` rises only once ``hclk`` runs with ``hresetn`` high. The
 chip must bound the wire of ``rst_acq_n`` to one ``clk_acq`` period, as the
-block does (``set_max_delay 9.43 -ignore_clock_latency`` with no hold check).
+block does (``set_max_delay 8.55 -ignore_clock_latency`` with no hold check,
+9.43 ns in releases 1.0 and 1.1).
 The Liberty gives ``rst_acq_n`` a setup arc, the recovery check of the
 synchronizer's flops. The release is synchronized inside, so the chip replaces
 that check by the bound. With
@@ -278,8 +304,8 @@ running north-south at a pitch of 75.6 um per net. The block has no pin on
 TopMetal2 and no shape there. The chip grid that the block assumes, the
 crossings through which it is fed and its static drop with that feed are given
 in the interface note, section Supply. With that feed the worst static drop
-is 0.061% (0.729 mV) at 68.9 mW on the workload (signoff-7), against 3% per
-rail. The chip's own drop from its pads to
+is 0.058% (0.698 mV) at 61.34 mW on the workload at 8.55 ns (signoff-9), against 3% per
+rail. Release 1.1 drew 68.9 mW at 9.43 ns (signoff-7). The chip's own drop from its pads to
 the crossings adds to the block's and must fit in the chip's share of the
 3%.
 
@@ -306,7 +332,7 @@ the first stage of a synchronizer.
      - 682
    * - 7
      - ``hclk``
-     - 34 (23 in release 1.0)
+     - 34
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +344,7 @@ the first stage of a synchronizer.
    * - func
      - 0
      - 0
-     - 9.43 ns and 20 ns
+     - 8.55 ns and 20 ns
    * - shift
      - 1
      - 1
@@ -327,17 +353,15 @@ the first stage of a synchronizer.
 Both pins are static in each mode. ``scan_en`` at 1 selects the scan input of
 every flop and opens every clock gate. Capture (``scan_en`` 0 with
 ``test_mode`` 1) is not timed. All 4,807 flops are on a chain and every chain
-shifted intact in simulation (``scripts/scan_shift.py`` on the ECO's
-database). In mode shift the worst setup slack is +8.322 ns and the worst hold
-slack +0.019 ns (signoff-7).
+shifted intact in simulation (``scripts/scan_shift.py`` on the grade's
+database). In mode shift the worst setup slack is +7.478 ns and the worst
+hold slack +0.075 ns (signoff-9).
 
-Release 1.1 changed chain 7. The three read-select registers are gone, the
-chain runs across their places, and the 14 read-data registers follow
-``u_ahb.u_sync_request.stage2_q`` at its end, ahead of the ``scan_out[7]``
-buffer. Chains 0 to 6 are unchanged. The chip's scan patterns for chain 7 must
-be generated again from the netlist of release 1.1. In mode func the
-scan ports are constant or unread, and the block's SDC gives them half a
-period.
+The chains of release 1.2 have the lengths of release 1.1's, but the flops
+were stitched by location after a new placement, so their order differs in
+every chain. The chip's scan patterns for all eight chains must be generated
+again from the netlist of release 1.2. In mode func the scan ports are
+constant or unread, and the block's SDC gives them half a period.
 
 SRAM pins
 ---------
@@ -373,11 +397,16 @@ nets.
 Known limits and open items
 ---------------------------
 
-Release 1.1 is signed off: the whole sign-off run signoff-7 of its own
-configuration, ``signoff/acq-eco1.toml``, ended SIGNOFF PASS in both modes,
-and ``signoff/pending`` holds no row. Release 1.0's configuration still
-passes on final-8. The limits below remain for the chip, each with the run
-that shows it.
+Release 1.2 is not signed off. Its whole sign-off run signoff-9 on
+``signoff/acq-117.toml`` passed 28 checks in both modes and failed on two
+faults that stay in ``signoff/pending``: one TopMetal1 spacing fault (TM1.b,
+1.64 um) between ``_37372_`` and ``u_lane0.u_specmul.spectrum_element[2]`` at
+1403.66, 707.07 um, and 2.603 ns of slew at
+``u_lane0.u_specmul.spectrum_element[10]/D`` against 2.507 ns at slow. The
+chip's DRC will show the first, and its timing the second. The configurations
+of releases 1.0 and 1.1 still pass on their databases (rebuild-3 and
+signoff-12). The limits below remain for the chip, each with the run that
+shows it.
 
 .. list-table::
    :header-rows: 1
@@ -385,28 +414,30 @@ that shows it.
    * - Item
      - Figure
      - Run
-   * - worst setup inside the block, slow (``u_seq.load_from_code[1]`` to ``u_lane1.u_fft.entry[129]``, as in release 1.0)
-     - +0.812 ns
-     - signoff-7
-   * - worst hold inside the block, fast (``u_lane1.u_specmul.spectrum_element[10]`` to ``u_spec0.rd_addr_q[9]``, untouched by the ECO)
-     - +0.019 ns
-     - signoff-7
+   * - worst setup inside the block, slow (``cm_res_ready`` to ``cm_res_data[58]``)
+     - +0.099 ns
+     - signoff-9
+   * - worst hold inside the block, fast (``u_lane0.u_fft.copy_a[19]`` to ``u_spec0.wr_data_q[19]``)
+     - +0.075 ns
+     - signoff-9
    * - a status change reaches a read one ``hclk`` cycle later than in release 1.0, counted from the ``clk_acq`` edge at which the bit changes (interface note, Registers)
      - up to 4 cycles, and 5 from the edge that takes a request or the last result
-     - bench run ``test=status_lag`` in eco-rtl-5
+     - bench run ``test=status_lag`` in eco-rtl-5 and g117-rtl-1
    * - the input checks of the Liberty views carry the block's OCV, so without derates they read pessimistic
-     - up to 213.7 ps (slow) and 93.7 ps (fast)
-     - views-5
-   * - chain 7 changed length, so its patterns must be generated again
-     - 34 flops
-     - ``scripts/scan_shift.py`` on the ECO's database
+     - up to 228.5 ps (slow) and 96.0 ps (fast)
+     - views-9
+   * - every chain was stitched again, so all patterns must be generated again
+     - 681, 6 x 682 and 34 flops
+     - ``scripts/scan_shift.py`` on the grade's database
 
 The hold margin inside the block is small. A chip that times the block flat
 with other parasitics or derates must keep it in view.
 
-The project's own checks pass on the ECO's database. ``scripts/clock_report.py``
-puts every SRAM clock pin within 24 ps of its pin registers at slow and fast,
+The project's own checks pass on the grade's database (run own-117).
+``scripts/clock_report.py`` puts every SRAM clock pin within 116 ps of its pin
+registers at slow and 49 ps at fast, with the capture registers at the 2P
+macros' outputs 45 to 68 ps after the pins at slow.
 ``scripts/check_slices.py`` finds every SRAM pin register fixed with no data
-net longer than 130.3 um, and ``scripts/check_floorplan.py``,
+net longer than 115.9 um, and ``scripts/check_floorplan.py``,
 ``scripts/scan_shift.py`` and ``scripts/four_state.sh`` (on the patched RTL
-and the ECO's synthesized netlist) pass.
+and the grade's synthesized netlist, at 8.55 ns) pass.

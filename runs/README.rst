@@ -463,3 +463,39 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - 748,389
      - `Release 1.1 <release-1.1.rst>`_
+   * - g117-3 placed
+     - detailed placement of the 117 MHz grade, ideal clocks at 8.55 ns
+     - +0.008
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 645,929
+     - `The 117 MHz grade <grade-117.rst>`_
+   * - g117-3 global route
+     - global route of the grade, after its own clock tree
+     - -0.090
+     - -0.090
+     - +0.089
+     - 0
+     - not run
+     - 719,385
+     - `The 117 MHz grade <grade-117.rst>`_
+   * - signoff-9
+     - sign-off run of release 1.2 on g117-3, SIGNOFF FAIL (one TopMetal1 spacing fault, one slew), both in signoff/pending
+     - +0.099
+     - 0.000
+     - +0.075
+     - not reported
+     - 1
+     - 720,803
+     - `Release 1.2 <release-1.2.rst>`_
+   * - rebuild-3
+     - fresh clone of commit 1f4c783, ``make -j3 signoff``, stopped at the grade's final stage; SIGNOFF PASS acq on final-8
+     - +0.810
+     - 0.000
+     - +0.019
+     - not reported
+     - 0
+     - 747,070
+     - `Release 1.2 <release-1.2.rst>`_

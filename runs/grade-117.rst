@@ -176,3 +176,16 @@ part, because the late derate of the SRAM's own branch is not shared with the
 capture registers.
 
 .. image:: grade-117-place.png
+
+Routing and sign-off
+--------------------
+
+Detailed routing and the repair stage's full reroute ended with no router
+violation. The flow's extraction then read +0.093 ns of setup at slow and
++0.075 ns of hold at fast (``ECO after`` in the repair stage's log). Sign-off
+found two faults that the flow had not reported, and seven tries to route
+the two nets again on the routed database did not clear them without new
+shorts. The faults, the tries and the sign-off figures are in `Release 1.2
+<release-1.2.rst>`_.
+
+.. image:: grade-117-route.png

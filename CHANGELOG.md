@@ -3,8 +3,10 @@
 ## 1.2
 
 The 117 MHz grade of release 1.1: a new implementation of the same RTL in the
-same pins and outline, with ``clk_acq`` at 8.55 ns, signed off by its own
-configuration, ``signoff/acq-117.toml`` (run record Release 1.2).
+same pins and outline, with ``clk_acq`` at 8.55 ns, judged by its own
+configuration, ``signoff/acq-117.toml`` (run record Release 1.2). It is not
+signed off: one TopMetal1 spacing fault and the slew of one net stay open in
+``signoff/pending``.
 
 - RTL: release 1.1's, unchanged.
 - Bench: the read-path patch in ``eco/`` now also holds ``hrdata`` to 0

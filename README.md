@@ -2,7 +2,7 @@
 
 Fagersta-ACQ is the GPS L1 C/A acquisition engine of the reference-station
 receiver: an FFT-based parallel code-phase search, hardened as one flat IHP
-SG13G2 macro at 106 MHz. It captures a 1 ms snapshot of 2-bit complex baseband
+SG13G2 macro at 106 MHz, and in release 1.2 at 117 MHz. It captures a 1 ms snapshot of 2-bit complex baseband
 at 2.048 Msps, takes one 2,048-point transform of it per pass, and reads the
 stored spectrum at a circular shift for each Doppler hypothesis, multiplies it
 by the conjugate code spectrum and inverse-transforms the product. Two lanes
@@ -95,9 +95,15 @@ Release 1.0 is final-8, signed off by signoff-5, and the release run
 signoff-6 (`--release`) passes on it too. How it was built is in
 `runs/release-1.0.rst`.
 
-Release 1.1 is an ECO on final-8 and the latest release, so `views/` holds
-its views. Its record is `runs/release-1.1.rst`, and `CHANGELOG.md` lists
-what each release contains.
+Release 1.1 is an ECO on final-8. Its record is `runs/release-1.1.rst`, and
+its views are in the tag v1.1.
+
+Release 1.2 is the 117 MHz grade of release 1.1, a new implementation in the
+same pins and outline, and the latest release, so `views/` holds its views.
+It is not signed off: two faults of its routing stay open in
+`signoff/pending`.
+Its record is `runs/release-1.2.rst`, and `CHANGELOG.md` lists what each
+release contains.
 
 ## Release 1.1
 
@@ -149,6 +155,52 @@ is SIGNOFF PASS in both modes, and `signoff/pending` holds no row.
 | Static IR drop | 3% per rail | 0.061% at 68.9 mW | signoff-7 |
 | `make signoff` from an empty build folder | SIGNOFF PASS for the ECO, figures within 2% of the record | SIGNOFF PASS for the ECO (31 checks) and for release 1.0 on final-8 (29 checks), record 20 of 20 each; every database and view equal bit for bit but the GDS time stamps and SPEF dates | rebuild-2 |
 
+## Release 1.2
+
+Release 1.2 is the 117 MHz grade of release 1.1: the same RTL, pins and
+outline, with `clk_acq` at 8.55 ns, built again from synthesis. It matches
+release 1.1 in pins and footprint only, so the chip redoes its clock
+balance, the `rst_acq_n` bound, scan patterns, antenna check and timing
+(`doc/handoff.rst`). The grade's period and margins are in
+`g117/settings.tcl`, read after the release's by `g117/stage.tcl`, which
+runs release 1.0's stage scripts with `g117/acq.sdc` in place of
+`flow/acq.sdc`. Its own stage is the clock tree (`g117/cts.tcl`), which
+builds the tree of sg13g2_buf_8 and sg13g2_buf_4 and clocks each SRAM about
+0.1 ns ahead of its capture registers. `make g117` builds it in
+`build/g117`. Its sign-off configuration is `signoff/acq-117.toml`, with
+the locked limits of the grade and a `[frozen]` table against release 1.1.
+
+Release 1.2 is not signed off. The figures come from signoff-9, the whole
+sign-off run of `signoff/acq-117.toml` (`-j 10 --record`) on g117-3, the
+database that `make g117` builds, unless the row names another run. It
+failed on one TopMetal1 spacing fault (routing and DRC) and the slew of one
+net (electrical), which stay open in `signoff/pending`. Seven tries to route
+the two nets again on the routed database each traded a fault for a short to
+a net that the router held out of sight (`runs/release-1.2.rst`, Routing
+fix).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off of the grade | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; routing, DRC and electrical failed, each in `signoff/pending` | signoff-9 |
+| Release bars | SIGNOFF PASS with `--release` | not run, with items open | |
+| Routing and DRC | clean | 1 TopMetal1 spacing fault (TM1.b) at 1403.66, 707.07 um | signoff-9 |
+| Slew, capacitance, fanout | within Liberty's limits | 2.603 ns of slew at one register against 2.507 ns at slow | signoff-9 |
+| `clk_acq` period | 8.55 ns | 8.55 ns, setup +0.099 ns and hold +0.075 ns in every mode and corner | signoff-9 |
+| Longest `set_max_delay` | 8.55 ns | 8.55 ns | signoff-9 (sdc) |
+| Power on the workload | at most 68.9 mW | 61.34 mW (68.90 mW in release 1.1 at 9.43 ns) | signoff-9 |
+| Search of 32 PRNs | 116,960 + 32 prn_cycles ≤ 9,356,725 | 6,186,016 cycles (52.9 ms), prn_cycles 189,658 | signoff-9 (goals) |
+| SRAM read paths (G1) | capture registers up to about 0.1 ns after the clock pins, within 150 ps | 2P macros +48 to +59 ps (mean), worst DOUT slack +0.137 ns (paths-4) | `clock_report.py` on g117-3, paths-4 |
+| Clock tree | fanout 8, 150 ps at typical | none over, 106.5 ps | signoff-9 |
+| Frozen against release 1.1 | ports, pins, pin order, outline | unchanged | signoff-9 (frozen) |
+| Releases 1.0 and 1.1 still pass | SIGNOFF PASS | acq on final-8 (rebuild-3), acq-eco1 on the ECO database, 31 checks (signoff-12) | rebuild-3, signoff-12 |
+| Locked bench on the RTL and both netlists | every run passes bit for bit | 12 of 12 runs on the RTL, 24 of 24 on the netlists | signoff-9 (bench, gatesim) |
+| Equivalence, RTL against the final netlist | proved | both proved | signoff-9 (equiv, rtl) |
+| Antennas, LVS | clean | clean | signoff-9 |
+| Static IR drop | 3% per rail | 0.058% (0.698 mV) | signoff-9 |
+| Views at 8.55 ns (G2, G4) | outputs within 5 ps of flat timing, inputs with the block's OCV, antenna figures on every pin | outputs within 1.0 ps nominal and 1.1 ps derated, inputs within 0.1 ps, 213 of 213 pins | views-9 |
+| Own checks | pass | scan chains 681, 6 x 682 and 34 shift intact; SRAM clock pins within 116 ps; slice nets up to 115.9 um; four-state at 8.55 ns | own-117 |
+| Releases 1.0 and 1.1 unchanged (G3) | final-8 and the ECO database bit for bit from an empty folder | final-8 and the ECO databases bit for bit and SIGNOFF PASS acq (29 checks) from commit 1f4c783, the grade bit for bit up to its repair stage; one `make signoff` over all three from an empty folder not run | rebuild-3 |
+
 ## Building and testing
 
 The project needs these tools on the path: GNU Make, GNU patch, Python 3 with pytest,
@@ -165,25 +217,32 @@ The test command, which `.ci/run` calls, is `make ci`. It runs:
 - the same for release 1.1 on the patched copy of the sources
   (`make eco-design`, then `signoff run signoff/acq-eco1.toml --only
   lock,design,bench,coverage,mutants`),
+- the grade's bench on its own copy of the sources at 8.55 ns (`make
+  g117-design`, then `signoff run signoff/acq-117.toml --only
+  lock,design,bench`). Its RTL is release 1.1's, whose coverage and mutants
+  run above,
 - the flow through detailed placement (`make place`),
 - `signoff run signoff/acq.toml --early build/place/acq.odb` (`make early`),
 - `scripts/check_floorplan.py` on the placed database (`make check-floorplan`).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0 to
-its GDS (final-8), then the ECO of release 1.1 and its views. It runs the
-whole `signoff run signoff/acq.toml` on final-8 and `signoff run
-signoff/acq-eco1.toml` on the ECO's database, each with the project's own
-checks, and `scripts/check_views.py` on the views. It takes hours and runs
-outside CI. In run rebuild-2 on 8 threads it took 127 minutes: 66 for release
-1.0 to its GDS and 61 for the ECO, the views, both sign-off runs and the
-project's own checks.
+its GDS (final-8), the ECO of release 1.1, the grade of release 1.2 and its
+views. It runs the whole `signoff run` of `signoff/acq.toml` on final-8,
+`signoff/acq-eco1.toml` on the ECO's database and `signoff/acq-117.toml` on
+the grade's, each with the project's own checks, and
+`scripts/check_views.py` on the views. Each level is a target of its own
+(`signoff-acq`, `signoff-eco1`, `signoff-117`), so `make -j 3 signoff` runs
+the chains side by side. It takes hours and runs outside CI (run times in the
+record of each release).
 
 Other targets: `make cases` writes the bench's cases from the model, `make
 synth`, `make floorplan`, `make place` and so on to `make final` run the flow
 stages of release 1.0, each saving a database under `build/`, and `make eco`
-runs the ECO of release 1.1 under `build/eco1/`. `build/` may be a link to a
-cache folder. `make views` writes the hand-off views from the ECO's final
-database, tests them with `scripts/check_views.py` and copies them into
+runs the ECO of release 1.1 under `build/eco1/`. `make g117` builds the
+grade of release 1.2 under `build/g117/`, and `make g117-place`,
+`g117-cts`, `g117-groute` and `g117-route` stop on the way. `build/` may be
+a link to a cache folder. `make views` writes the hand-off views from the
+grade's final database, tests them with `scripts/check_views.py` and copies them into
 `views/`, where they are committed. `make check-views` tests the committed ones. The chip's use of them
 is in `doc/handoff.rst`. `THREADS=N` in the environment sets the thread count
 of the OpenROAD stages (8 by default). `scripts/feed_points.py` writes the
