@@ -39,7 +39,7 @@ define timed
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 views check-views signoff signoff-acq signoff-eco1 signoff-117 picture check-floorplan early ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 views check-views signoff signoff-release signoff-acq signoff-eco1 signoff-117 picture check-floorplan early ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -234,7 +234,8 @@ eco: $(ECO_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/slices.rpt
 # $(G117_SRC) with the patches of eco/ and then g117/. Its stages run the
 # release's scripts under g117/stage.tcl, which reads the grade's settings
 # after the release's and its SDC in place of the release's. Its own clock
-# tree stage is g117/cts.tcl. The Python stages read only the floorplan and
+# tree stage is g117/cts.tcl and its own repair stage g117/repair.tcl. The
+# Python stages read only the floorplan and
 # scan settings, which the grade keeps.
 G117 := $(BUILD)/g117
 G117_SRC := $(G117)/src
@@ -363,11 +364,14 @@ $(G117)/route/$(DESIGN).odb: $(G117)/route/inputs.sha
 
 g117-route: $(G117)/route/slices.rpt
 
+# The grade's own repair stage: release 1.0's, with the last global route's
+# signal layers, a repair on that route and a gate on slew, capacitance and
+# fanout after the last route.
 $(G117)/eco/inputs.sha: $(G117)/route/slices.rpt FORCE
-	$(call digest,$(G117)/route/inputs.sha flow/eco.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+	$(call digest,$(G117)/route/inputs.sha g117/repair.tcl g117/route_gate.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
 
 $(G117)/eco/$(DESIGN).odb: $(G117)/eco/inputs.sha
-	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(G117)/route/$(DESIGN).odb STAGE_SCRIPT=flow/eco.tcl $(G117_STAGE))
+	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(G117)/route/$(DESIGN).odb STAGE_SCRIPT=g117/repair.tcl $(G117_STAGE))
 
 $(G117)/final/inputs.sha: $(G117)/eco/slices.rpt FORCE
 	$(call digest,$(G117)/eco/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
@@ -450,26 +454,42 @@ define own_checks
 	FOUR_STATE_WORK=$(3)/four_state FOUR_STATE_DESIGN=$(4) scripts/four_state.sh $(2) || status=1;
 endef
 
-# Each level is a target of its own, so that make -j 3 signoff runs the
-# release 1.0 and grade chains side by side, and each sign-off as soon as its
-# database is built.
-signoff: signoff-acq signoff-eco1 signoff-117
+# Each level is a target of its own. make signoff runs two lanes side by
+# side, release 1.0, its ECO and their sign-offs on RELEASE_THREADS, and the
+# grade, its views and its sign-off on GRADE_THREADS, which together fill the
+# machine's 15 cores. The thread count leaves the databases unchanged.
+RELEASE_THREADS ?= 7
+GRADE_THREADS ?= 8
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	status=0; \
+	THREADS=$(RELEASE_THREADS) $(MAKE) signoff-release SIGNOFF_JOBS=$(RELEASE_THREADS) & release=$$!; \
+	THREADS=$(GRADE_THREADS) $(MAKE) signoff-117 SIGNOFF_JOBS=$(GRADE_THREADS) || status=1; \
+	wait $$release || status=1; \
+	exit $$status
+
+signoff-release:
+	status=0; \
+	$(MAKE) signoff-acq || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
 
 signoff-acq: $(BUILD)/final/$(DESIGN).gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(call own_checks,$(BUILD)/final,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/checks,design.json,$(SDC)) \
 	exit $$status
 
 signoff-eco1: $(ECO_BUILD)/final/$(DESIGN).gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-eco1 || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-eco1 || status=1; \
 	$(call own_checks,$(ECO_BUILD)/final,$(ECO_BUILD)/synth/$(DESIGN).v,$(ECO_BUILD)/checks,$(ECO_BUILD)/design.json,$(SDC)) \
 	exit $$status
 
 signoff-117: $(G117)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)-117.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-117 || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)-117.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-117 || status=1; \
 	$(call own_checks,$(G117)/final,$(G117)/synth/$(DESIGN).v,$(G117)/checks,$(G117)/design.json,$(G117_SDC)) \
 	$(CHECK_VIEWS) $(VIEW_BUILD) || status=1; \
 	exit $$status
