@@ -290,10 +290,13 @@ cross through ``acq_sync``.
 
 Clock gates (``acq_clock_gate``, sg13g2_slgcp_1) stop each lane, the capture
 unit, the code generator and the peak units while they are idle. ``scan_en``
-drives their test enable. Every flop is a scan flop in one of 8 chains, 7 on
-``clk_acq`` and 1 on ``hclk``, stitched by location after global placement.
-The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
-(both at 1).
+drives their test enable. A lane's peak unit is clocked only for an inverse
+transform. Its enable is set on the ``clk_acq`` edge that accepts the
+transform and cleared on the second edge after the one that raises the
+lane's result, so that the unit clears its done flag before its clock stops.
+Every flop is a scan flop in one of 8 chains, 7 on ``clk_acq`` and 1 on
+``hclk``, stitched by location after global placement. The modes are ``func``
+(``scan_en`` and ``test_mode`` at 0) and ``shift`` (both at 1).
 
 Units
 -----

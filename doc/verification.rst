@@ -203,7 +203,22 @@ These are the figures of eco-rtl-1, before the new checks. Four of the drawn
 mutants lie in ``acq_ahb`` or its synchronizers, and every one is caught. The
 three control survivors are the ``acq_fft`` code step and the ``acq_lane``
 busy mutant below, and the ``acq_lane`` peak clock enable stuck at 1, which
-costs power only.
+costs power only. Run so-1 on the same RTL and bench gives the same counts and
+survivors (mutants 100, 109 and 112).
+
+The peak clock mutant has no bench check. Only the enable shows it, and
+sign-off's design check fails a bench that reads a signal inside ``dut``. The
+mutant runs and the gate simulations also build the bench around flat
+netlists, which have no lane instances, and in the mutant runs' netlist the
+enable is an unnamed net. A scratch check of each lane's ``peak_enable``
+against the rule in the plan, section Clocks, resets and test, passed
+all twelve runs on the RTL (so-trial-2) and failed all twelve with the enable
+stuck at 1 in both lanes (so-trial-3)::
+
+    BENCH FAIL cycle 134354: lane 0 peak clock enable is 1, expected 0
+
+It failed ``bench/inside`` at 10 places (so-trial-1) and did not build on the
+mutant runs' netlist, so it is not in the bench.
 
 The 117 MHz grade runs the same patched RTL at 8.55 ns, with one more patch
 to the bench, ``g117/bench_clock.patch``. The locked bench takes its clock
