@@ -39,7 +39,7 @@ define timed
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 views check-views signoff signoff-release signoff-acq signoff-eco1 signoff-117 picture check-floorplan early ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 views check-views signoff signoff-release signoff-acq signoff-eco1 signoff-117 picture check-floorplan early peak-clock-check ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -501,12 +501,19 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/place/$(DESIGN).odb
 
+# The bench check of the peak clock enables reads inside dut, which sign-off's
+# bench may not, so it runs here on release 1.1's RTL. A copy with mutant 112
+# must fail it.
+peak-clock-check: $(ECO_BUILD)/design.json
+	PEAK_CLOCK_WORK=$(BUILD)/peak_clock PEAK_CLOCK_DESIGN=$(ECO_BUILD)/design.json scripts/peak_clock.sh
+
 # CONTINUOUS INTEGRATION
 # The grade's RTL is release 1.1's, so its coverage and mutants are those of
 # acq-eco1. Its bench runs at the grade's period.
 ci: model-test eco-design g117-design
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j 8 -D build=$(BUILD) --only lock,design,bench,coverage,mutants
+	$(MAKE) peak-clock-check
 	$(SIGNOFF) run signoff/$(DESIGN)-117.toml -j 8 -D build=$(BUILD) --only lock,design,bench
 	$(MAKE) place
 	$(MAKE) early

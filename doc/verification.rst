@@ -206,11 +206,11 @@ busy mutant below, and the ``acq_lane`` peak clock enable stuck at 1, which
 costs power only. Run so-1 on the same RTL and bench gives the same counts and
 survivors (mutants 100, 109 and 112).
 
-The peak clock mutant has no bench check. Only the enable shows it, and
-sign-off's design check fails a bench that reads a signal inside ``dut``. The
-mutant runs and the gate simulations also build the bench around flat
-netlists, which have no lane instances, and in the mutant runs' netlist the
-enable is an unnamed net. A scratch check of each lane's ``peak_enable``
+The peak clock mutant has no check in sign-off's bench. Only the enable
+shows it, and sign-off's design check fails a bench that reads a signal inside
+``dut``. The mutant runs and the gate simulations also build the bench around
+flat netlists, which have no lane instances, and in the mutant runs' netlist
+the enable is an unnamed net. A scratch check of each lane's ``peak_enable``
 against the rule in the plan, section Clocks, resets and test, passed
 all twelve runs on the RTL (so-trial-2) and failed all twelve with the enable
 stuck at 1 in both lanes (so-trial-3)::
@@ -219,6 +219,15 @@ stuck at 1 in both lanes (so-trial-3)::
 
 It failed ``bench/inside`` at 10 places (so-trial-1) and did not build on the
 mutant runs' netlist, so it is not in the bench.
+
+The check runs instead as an own check of the RTL in CI (``make
+peak-clock-check``), on release 1.1's patched sources with
+``tests/peak_clock/acq_tb.patch`` and on a copy with line 119 of
+``acq_lane.sv`` stuck at 1 in both lanes. In run peak-2 (46 s),
+``test=small +seed=1`` and ``test=small +seed=2 +hclk_phase_ns=13.3`` passed
+on the RTL over three inverse transforms in lane 0 and two in lane 1, and
+failed on the copy in both lanes, first at cycles 37,044 and 37,368 with
+``lane 0 peak clock enable is 1, expected 0``.
 
 The 117 MHz grade runs the same patched RTL at 8.55 ns, with one more patch
 to the bench, ``g117/bench_clock.patch``. The locked bench takes its clock

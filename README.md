@@ -217,6 +217,10 @@ The test command, which `.ci/run` calls, is `make ci`. It runs:
 - the same for release 1.1 on the patched copy of the sources
   (`make eco-design`, then `signoff run signoff/acq-eco1.toml --only
   lock,design,bench,coverage,mutants`),
+- the peak clock check on the same copy (`make peak-clock-check`), which
+  stands in for a bench check of mutant 112 because sign-off's bench may not
+  read inside `dut`. In run peak-2 (46 s) `test=small` with seeds 1 and 2
+  passed on the RTL and failed in both lanes with the enable stuck at 1,
 - the grade's bench on its own copy of the sources at 8.55 ns (`make
   g117-design`, then `signoff run signoff/acq-117.toml --only
   lock,design,bench`). Its RTL is release 1.1's, whose coverage and mutants
