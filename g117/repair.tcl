@@ -1,7 +1,4 @@
 # GRADE SETTINGS
-# Clock nets keep max_routing_layer in the last route, so that the tree's
-# wires stay as they were timed.
-set last_route_signal_top Metal5
 # Wire capacitance of the repair on the last global route, nominal pF/um.
 # Fitted over the 1,072 nets of g117-3 longer than 300 um, the extracted
 # layout gives 0.177 fF/um on Metal5 and 0.139 on TopMetal1 at slow, where
@@ -259,26 +256,26 @@ puts "ECO [dict size $changed_insts] cells added, resized or moved, wires of $to
 # full below whenever a cell changed, so its guides are made again in full
 # too, with the settings of the global route stage.
 #
-# GRADE: NO SIGNAL WIRE ON TOPMETAL1
-# signoff-9 found one TopMetal1 spacing fault (TM1.b, 1.64 um) between two
-# signal nets over u_spec1, line end to line end on one track, 1.30 um apart:
-# u_lane0.u_specmul.spectrum_element[2]'s output dropped to Metal5 at 705.60 um
-# and _37372_ came down at 708.54 um. _37372_ had been given two diodes in this
-# stage's antenna round (ANTENNA_66 and ANTENNA_67), so the router had routed it
-# again on the routed block, which it reads back with losses (see DETAILED ROUTE
-# below), and neither its count nor this stage's reports showed the fault. The
-# sign-off check of the route stage's database (before this stage) was clean.
-# TopMetal1 carried 43.1 mm of signal wire in 151 nets and 2.4 mm in 6 clock
-# nets of g117-3's 2,557 mm (1.8%). With signals held to Metal5, the global
-# route of g117-3's placement had no overflow (Metal5 at 10.4% of its
-# capacity), and its estimated worst slacks were no worse. Signal nets now get
-# no TopMetal1 guide, so no signal line end can meet another on TopMetal1.
+# GRADE: TOPMETAL1 TRACKS AT THE LAYER'S PITCH
+# The floorplan gives TopMetal1 the platform's tracks, 2.28 um apart, where
+# the layer's wires are 1.64 um wide and 1.64 um apart (pitch 3.28 um in the
+# technology LEF). Wires on neighbouring tracks are 0.64 um apart, so the
+# global route counts capacity that is not there and the router keeps pushing
+# TopMetal1 wires off their tracks. signoff-9's one spacing fault (TM1.b) lay
+# in such a cluster over u_spec1, line end to line end 1.30 um apart, between
+# _37372_ and the output of u_lane0.u_specmul.spectrum_element[2], after this
+# stage's antenna round had routed _37372_ again for two diodes. A last route
+# with no TopMetal1 guide for signal nets (repair-3) still had 75 of its 166
+# violations on TopMetal1 after ten passes, nearly all between wires on
+# neighbouring tracks, because the router leaves the guides' layers. The
+# tracks are made again here at the LEF's pitch and offset.
 #
+# GRADE: EVERY NET IN THE LAST GLOBAL ROUTE
 # The global router keeps the guides of every net that still has wires, so
-# in release 1.0's stage only the changed nets got new guides and the rest
-# were routed again on the route stage's. Every signal wire is removed first
-# here, so that the last global route, its repair and the detailed route
-# below cover every net.
+# release 1.0's stage gave new guides to the changed nets only and routed the
+# rest again on the route stage's. Every signal wire is removed first here,
+# so that the last global route, its repair and the detailed route cover every
+# net.
 if {[dict size $changed_insts]} {
     set removed 0
     foreach net [$block getNets] {
@@ -288,7 +285,13 @@ if {[dict size $changed_insts]} {
         }
     }
     puts "ECO wires of $removed nets removed ahead of the last global route"
-    set_routing_layers -signal $min_routing_layer-$last_route_signal_top -clock $min_routing_layer-$max_routing_layer
+    set track_layer [[ord::get_db_tech] findLayer TopMetal1]
+    set dbu [$block getDbUnitsPerMicron]
+    odb::dbTrackGrid_destroy [$block findTrackGrid $track_layer]
+    set track_pitch [expr {double([$track_layer getPitch]) / $dbu}]
+    set track_offset [expr {double([$track_layer getOffset]) / $dbu}]
+    make_tracks TopMetal1 -x_offset $track_offset -x_pitch $track_pitch -y_offset $track_offset -y_pitch $track_pitch
+    puts "ECO TopMetal1 tracks made again at $track_pitch um from $track_offset um"
     global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -verbose
 
     # GRADE: REPAIR ON THE LAST GLOBAL ROUTE
@@ -348,10 +351,6 @@ if {[dict size $changed_insts]} {
     estimate_parasitics -global_routing
     eco_figures "last global route, after its repair"
     write_db $out_dir/groute.odb
-
-    # The router takes the whole layer range, so that the clock nets' guides
-    # on TopMetal1 stay within it.
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer
 }
 
 # DETAILED ROUTE
