@@ -274,9 +274,9 @@ earlier RTL over all bench runs, not by a proof.
 Own checks
 ----------
 
-Sign-off does not trace scan chains or look at the SRAM clock pins, so the
-project keeps four short scripts of its own. Each was seen to fail on a
-deliberately broken copy of its input.
+Sign-off does not trace scan chains or look at the SRAM clock pins, and its
+bench may not look inside the design, so the project keeps five short scripts
+of its own. Each was seen to fail on a deliberately broken copy of its input.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +296,9 @@ deliberately broken copy of its input.
    * - ``scripts/clock_report.py``
      - Clock arrival at each SRAM clock pin against its own pin registers, at the slow and fast corners, within 150 ps.
      - a delayed SRAM clock pin
+   * - ``scripts/peak_clock.sh``
+     - Release 1.1's RTL and bench with a check of each lane's peak clock enable, in two short runs, and the same RTL with the enable's clear stuck at 1, which must fail in both lanes (mutant 112).
+     - the stuck enable, in every run of the check
 
 The scan bench uses cells generated from the Liberty files and SRAM stubs,
 since in mode shift nothing that the SRAMs drive reaches a flop. The netlist
