@@ -256,19 +256,20 @@ puts "ECO [dict size $changed_insts] cells added, resized or moved, wires of $to
 # full below whenever a cell changed, so its guides are made again in full
 # too, with the settings of the global route stage.
 #
-# GRADE: TOPMETAL1 TRACKS AT THE LAYER'S PITCH
-# The floorplan gives TopMetal1 the platform's tracks, 2.28 um apart, where
-# the layer's wires are 1.64 um wide and 1.64 um apart (pitch 3.28 um in the
-# technology LEF). Wires on neighbouring tracks are 0.64 um apart, so the
-# global route counts capacity that is not there and the router keeps pushing
-# TopMetal1 wires off their tracks. signoff-9's one spacing fault (TM1.b) lay
-# in such a cluster over u_spec1, line end to line end 1.30 um apart, between
-# _37372_ and the output of u_lane0.u_specmul.spectrum_element[2], after this
-# stage's antenna round had routed _37372_ again for two diodes. A last route
-# with no TopMetal1 guide for signal nets (repair-3) still had 75 of its 166
-# violations on TopMetal1 after ten passes, nearly all between wires on
-# neighbouring tracks, because the router leaves the guides' layers. The
-# tracks are made again here at the LEF's pitch and offset.
+# GRADE: TOPMETAL1 TRACKS AT WIDTH PLUS SPACING
+# The floorplan gives TopMetal1 the platform's tracks, 2.28 um apart as the
+# platform's technology LEF has it, where the layer's wires are 1.64 um wide
+# and 1.64 um apart (3.28 um in the kit's own LEF). Wires on neighbouring
+# tracks are then 0.64 um apart, so the global route counts capacity that is
+# not there and the router keeps pushing TopMetal1 wires off their tracks.
+# signoff-9's one spacing fault (TM1.b) lay in such a cluster over u_spec1,
+# line end to line end 1.30 um apart, between _37372_ and the output of
+# u_lane0.u_specmul.spectrum_element[2], after this stage's antenna round had
+# routed _37372_ again for two diodes. A last route with no TopMetal1 guide
+# for signal nets (repair-3) still had 75 of its 166 violations on TopMetal1
+# after ten passes, nearly all between wires on neighbouring tracks, because
+# the router leaves the guides' layers. The tracks are made again here at the
+# layer's width plus its spacing.
 #
 # GRADE: EVERY NET IN THE LAST GLOBAL ROUTE
 # The global router keeps the guides of every net that still has wires, so
@@ -288,7 +289,7 @@ if {[dict size $changed_insts]} {
     set track_layer [[ord::get_db_tech] findLayer TopMetal1]
     set dbu [$block getDbUnitsPerMicron]
     odb::dbTrackGrid_destroy [$block findTrackGrid $track_layer]
-    set track_pitch [expr {double([$track_layer getPitch]) / $dbu}]
+    set track_pitch [expr {double([$track_layer getWidth] + [$track_layer getSpacing]) / $dbu}]
     set track_offset [expr {double([$track_layer getOffset]) / $dbu}]
     make_tracks TopMetal1 -x_offset $track_offset -x_pitch $track_pitch -y_offset $track_offset -y_pitch $track_pitch
     puts "ECO TopMetal1 tracks made again at $track_pitch um from $track_offset um"
