@@ -9,6 +9,7 @@
 # margin of 35% covers the 1.52.
 set last_route_capacitance {Metal5 1.583E-04 TopMetal1 1.245E-04}
 set last_route_margin 35
+set last_route_antenna_margin 30
 
 source flow/settings.tcl
 if {[info exists ::env(THREADS)]} {
@@ -295,6 +296,20 @@ if {[dict size $changed_insts]} {
     puts "ECO TopMetal1 tracks made again at $track_pitch um from $track_offset um"
     global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -verbose
 
+    # GRADE: ANTENNAS ON THE LAST GLOBAL ROUTE
+    # Diodes placed here, as in the global route stage, leave fewer nets for
+    # the rounds after detailed routing, which route the routed block again.
+    # They come ahead of the repair, which then counts them as loads: in
+    # repair-5 two nets carried 8 and 4 diodes past the fanout limit of 8.
+    # The ratio margin is 30% where the stage has 10%, with which the
+    # detailed route still left 10 nets over the ratio (repair-5).
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin $last_route_antenna_margin
+    source flow/keep_slices.tcl
+    global_connect
+
     # GRADE: REPAIR ON THE LAST GLOBAL ROUTE
     # The repair above worked on the extracted wires of the route stage, and
     # the full reroute then took _00611_ to 886 um round the middle SRAM row:
@@ -339,14 +354,6 @@ if {[dict size $changed_insts]} {
     puts "ECO repair on the last global route: $repaired cells added or resized"
     global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
-    # GRADE: ANTENNAS ON THE LAST GLOBAL ROUTE
-    # Diodes placed here, as in the global route stage, leave fewer nets for
-    # the rounds after detailed routing, which route the routed block again.
-    foreach net [$block getNets] {
-        $net setDoNotTouch 0
-    }
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
-    source flow/keep_slices.tcl
     check_placement -verbose
     global_connect
     estimate_parasitics -global_routing
@@ -398,4 +405,7 @@ eco_figures after
 source flow/report.tcl
 
 # GRADE: GATE
+# make deletes a stage's database when the stage fails, so the gate's input
+# is kept under another name.
+file copy -force $out_dir/$design.odb $out_dir/gated.odb
 source $grade_dir/route_gate.tcl
