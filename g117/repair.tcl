@@ -316,7 +316,10 @@ if {[dict size $changed_insts]} {
     # 2.603 ns of slew from an sg13g2_xnor2_1 at sign-off (signoff-9). The
     # repair here sees the last global route instead, with margins that cover
     # the difference between this flow's wire estimates and the extraction.
-    # Only new and resized cells move.
+    # Only new and resized cells move. A placement estimate comes first,
+    # because after the diodes the global-route estimate alone left the
+    # parasitics in a state that stopped the repair (EST-0104 in repair-6).
+    estimate_parasitics -placement
     foreach scene [sta::scenes] {
         foreach {layer capacitance} $last_route_capacitance {
             set resistance [lindex $layer_rc [expr {[lsearch -exact $layer_rc $layer] + 1}]]
