@@ -385,8 +385,15 @@ if {[dict size $changed_insts]} {
 }
 
 # ANTENNAS
+# GRADE: JUMPERS FIRST
+# Every diode is a load, so diodes added after detailed routing can take a
+# net past the fanout limit with no repair left to split it. In repair-5 and
+# repair-7 the round gave net20558 (rebuffer20566, 4 loads) five diodes, and
+# the gate stopped on a fanout of 9. The rounds before the last use jumpers
+# only, and only the last may add diodes.
 for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $out_dir/antenna.rpt]} {incr round} {
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+    set antenna_method [expr {$round < $antenna_rounds - 1 ? "-jumper_only" : ""}]
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin {*}$antenna_method
     detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
 }
 check_antennas -report_file $out_dir/antenna.rpt
