@@ -70,6 +70,112 @@ and tested by ``make views``, and signoff-5 ran
 ``signoff run signoff/acq.toml -j 14 -D build=build --record`` on them. The
 project's own checks of ``make signoff`` ran on the same database and passed.
 
+Targets and results
+-------------------
+
+The RTL was frozen at commit d84e63e with the outline below, and changed three
+times since, each time for a sign-off finding (specification, RTL freeze).
+The figures come from signoff-5, the whole sign-off run on final-8, the layout
+that the flow of commit 87dbcee built, unless the row names another run. Its
+verdict is SIGNOFF PASS at level acq in both modes, with no pending row. There
+is one level, so its flat timing is the level's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Bench, bit for bit against the model
+     - every run passes
+     - 11 of 11 runs pass on the RTL, and on the synthesized and final netlists from four starts each
+     - signoff-5 (bench, gatesim)
+   * - Search of 32 PRNs, ±6 kHz in 500 Hz steps
+     - 106,000 + 32 prn_cycles ≤ 8,480,000
+     - 6,175,056 cycles (58.2 ms), prn_cycles 189,658
+     - signoff-5 (goals)
+   * - Hypothesis pair
+     - about 15,000 cycles
+     - 13,399 cycles
+     - signoff-5 (bench ``test=workload``)
+   * - Coverage
+     - 90% lines and branches
+     - 99.82% lines, 99.60% branches
+     - signoff-5
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 17 of 20
+     - signoff-5
+   * - clk_acq at 9.43 ns, slow_1p08V_125C, OCV 5%, 0.28 ns
+     - setup slack ≥ 0
+     - +0.810 ns
+     - signoff-5
+   * - Hold, every mode and corner
+     - slack ≥ 0
+     - +0.019 ns (fast, ``u_lane1.u_specmul.spectrum_element[10]`` to ``u_spec0.rd_addr_q[9]``)
+     - signoff-5
+   * - Slew, capacitance, fanout
+     - Liberty limits, fanout 8
+     - none over
+     - signoff-5
+   * - Clock slew
+     - 150 ps at typical
+     - 46.3 ps
+     - signoff-5
+   * - Outline
+     - 1.6:1 at 54% starting utilization
+     - core 2,658.24 x 1,663.20 um, die 2,678.40 x 1,685.88 um, 57.3% after routing
+     - signoff-5 (placement, goals)
+   * - Cells as placed
+     - about 45,000 (planned size)
+     - 46,687 without fill
+     - signoff-5 (placement)
+   * - Butterfly loop
+     - at most 8 cycles
+     - 7 cycles
+     - lane assertion in every bench run
+   * - Slice registers
+     - data net at most 150 um, registers fixed in their slices through routing
+     - 130.3 um longest, all fixed
+     - ``scripts/check_slices.py`` on final-8 and as a gate after every stage
+   * - SRAM clock pins against their pin registers
+     - 150 ps
+     - 24 ps worst
+     - ``scripts/clock_report.py`` on final-8
+   * - Layers
+     - Metal1 to TopMetal1
+     - signals on Metal2 to TopMetal1, supply pins on TopMetal1
+     - signoff-5 (routing)
+   * - Routing, antennas
+     - no violation
+     - none
+     - signoff-5
+   * - Static IR drop
+     - 3% per rail
+     - 0.061% at 68.9 mW, fed at the chip's TopMetal2 crossings
+     - signoff-5 (power, ir)
+   * - LVS
+     - clean
+     - clean
+     - signoff-5
+   * - DRC, main deck
+     - clean
+     - clean
+     - signoff-5
+   * - Equivalence, RTL against final netlist
+     - proved
+     - both proved
+     - signoff-5 (equiv, rtl)
+   * - Scan
+     - 8 chains, shift at 25 MHz
+     - 7 chains of 681 or 682 flops on clk_acq and 23 on hclk shift intact, every synchronizer flop at 0 and 1
+     - ``scripts/scan_shift.py`` on final-8
+   * - Four-state reset
+     - no unknown output after reset
+     - none on the RTL and the synthesized netlist
+     - ``scripts/four_state.sh`` on final-8's synthesis
+
 Clean rebuild
 -------------
 

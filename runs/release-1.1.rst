@@ -31,6 +31,109 @@ ECO stage itself is unchanged since commit 477026a). The sign-off runs are
      - ``make signoff`` in a fresh clone with an empty build folder
      - SIGNOFF PASS acq-eco1: 31 passed; not applicable: lock, levels, faults (record 20 of 20), and SIGNOFF PASS acq on final-8: 29 passed
 
+Targets and results
+-------------------
+
+The figures come from signoff-7, the whole sign-off run of
+``signoff/acq-eco1.toml`` (``-j 12 --record``) on eco1-e, the database that
+``make eco`` of commit 477026a built, unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Sign-off of the ECO
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks
+     - signoff-7
+   * - Release bars
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS, 32 checks, record 20 of 20
+     - signoff-8
+   * - Locked bench on the patched RTL and both netlists
+     - every run passes bit for bit
+     - 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists
+     - signoff-7 (bench, gatesim)
+   * - STATUS lag (E3)
+     - at most four ``hclk`` cycles from the bit's change in ``clk_acq``, seen to fail at three
+     - 4 cycles at every rise and fall, fails when held to three (3 on the RTL of release 1.0)
+     - bench run ``test=status_lag`` in eco-rtl-5
+   * - Coverage and mutants on the patched RTL
+     - 90%; 26 of 30, 14 of 20
+     - 99.82% lines, 99.60% branches; 30 of 30, 17 of 20
+     - signoff-7
+   * - Equivalence, RTL against the final netlist
+     - proved
+     - both proved
+     - signoff-7 (equiv, rtl)
+   * - Frozen against final-8
+     - ports, pins, pin order, outline and placement unchanged
+     - unchanged but the 28 removed cells listed
+     - signoff-7 (frozen)
+   * - Cells moved and resized
+     - 0
+     - 0 and 0
+     - signoff-7 (goals)
+   * - Cells added
+     - at most 113
+     - 111
+     - signoff-7 (goals)
+   * - Cells removed
+     - at most 28
+     - 28
+     - signoff-7 (goals)
+   * - Nets rerouted
+     - at most 221
+     - 219
+     - signoff-7 (goals)
+   * - Clock fanout and slew (E1)
+     - fanout 8, 150 ps at typical
+     - none over, 46.3 ps
+     - signoff-7
+   * - Mean ``hclk`` arrival
+     - moves little
+     - 0.374 ns slow, 0.157 ns fast (0.351 and 0.146 ns in release 1.0)
+     - signoff-7, signoff-5
+   * - Setup and hold, every mode and corner
+     - slack ≥ 0
+     - +0.812 ns, +0.019 ns
+     - signoff-7
+   * - ``hrdata`` arcs against flat timing
+     - within 5 ps, setup and hold, both corners
+     - all outputs within 1.4 ps nominal and 1.5 ps derated (``hrdata`` hold 971.8 ps off in release 1.0)
+     - views-5
+   * - Input checks of the Liberty views
+     - carry the block's OCV
+     - derated inputs within 0.1 ps of flat timing (213.7 ps off in release 1.0)
+     - views-5
+   * - Antenna figures in the LEF
+     - every signal pin, equal to the database's
+     - 213 of 213
+     - views-5
+   * - Chain 7 (E2)
+     - 23 less 3 plus the new flops
+     - 34 flops, all eight chains shift intact
+     - ``scripts/scan_shift.py`` on eco1-e
+   * - Slice registers, SRAM clock pins
+     - 150 um, 150 ps
+     - 130.3 um, 24 ps
+     - ``check_slices.py``, ``clock_report.py`` on eco1-e
+   * - Routing, antennas, DRC, LVS
+     - clean
+     - clean
+     - signoff-7
+   * - Static IR drop
+     - 3% per rail
+     - 0.061% at 68.9 mW
+     - signoff-7
+   * - ``make signoff`` from an empty build folder
+     - SIGNOFF PASS for the ECO, figures within 2% of the record
+     - SIGNOFF PASS for the ECO (31 checks) and for release 1.0 on final-8 (29 checks), record 20 of 20 each; every database and view equal bit for bit but the GDS time stamps and SPEF dates
+     - rebuild-2
+
 Frozen figures
 --------------
 

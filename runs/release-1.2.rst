@@ -37,6 +37,99 @@ The sign-off runs are ``signoff run signoff/acq-117.toml``:
      - ``check_floorplan.py``, ``check_slices.py``, ``clock_report.py``, ``scan_shift.py``, ``four_state.sh``
      - all pass
 
+Targets and results
+-------------------
+
+The figures come from signoff-9, the whole sign-off run of
+``signoff/acq-117.toml`` (``-j 10 --record``) on g117-3, the database that
+``make g117`` builds, unless the row names another run. It failed on one
+TopMetal1 spacing fault (routing and DRC) and the slew of one net
+(electrical), which release 1.2 left open in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Sign-off of the grade
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, 28 checks passed; routing, DRC and electrical failed, each in ``signoff/pending``
+     - signoff-9
+   * - Release bars
+     - SIGNOFF PASS with ``--release``
+     - not run, with items open
+     -
+   * - Routing and DRC
+     - clean
+     - 1 TopMetal1 spacing fault (TM1.b) at 1403.66, 707.07 um
+     - signoff-9
+   * - Slew, capacitance, fanout
+     - within Liberty's limits
+     - 2.603 ns of slew at one register against 2.507 ns at slow
+     - signoff-9
+   * - ``clk_acq`` period
+     - 8.55 ns
+     - 8.55 ns, setup +0.099 ns and hold +0.075 ns in every mode and corner
+     - signoff-9
+   * - Longest ``set_max_delay``
+     - 8.55 ns
+     - 8.55 ns
+     - signoff-9 (sdc)
+   * - Power on the workload
+     - at most 68.9 mW
+     - 61.34 mW (68.90 mW in release 1.1 at 9.43 ns)
+     - signoff-9
+   * - Search of 32 PRNs
+     - 116,960 + 32 prn_cycles ≤ 9,356,725
+     - 6,186,016 cycles (52.9 ms), prn_cycles 189,658
+     - signoff-9 (goals)
+   * - SRAM read paths (G1)
+     - capture registers up to about 0.1 ns after the clock pins, within 150 ps
+     - 2P macros +48 to +59 ps (mean), worst DOUT slack +0.137 ns (paths-4)
+     - ``clock_report.py`` on g117-3, paths-4
+   * - Clock tree
+     - fanout 8, 150 ps at typical
+     - none over, 106.5 ps
+     - signoff-9
+   * - Frozen against release 1.1
+     - ports, pins, pin order, outline
+     - unchanged
+     - signoff-9 (frozen)
+   * - Releases 1.0 and 1.1 still pass
+     - SIGNOFF PASS
+     - acq on final-8 (rebuild-3), acq-eco1 on the ECO database, 31 checks (signoff-12)
+     - rebuild-3, signoff-12
+   * - Locked bench on the RTL and both netlists
+     - every run passes bit for bit
+     - 12 of 12 runs on the RTL, 24 of 24 on the netlists
+     - signoff-9 (bench, gatesim)
+   * - Equivalence, RTL against the final netlist
+     - proved
+     - both proved
+     - signoff-9 (equiv, rtl)
+   * - Antennas, LVS
+     - clean
+     - clean
+     - signoff-9
+   * - Static IR drop
+     - 3% per rail
+     - 0.058% (0.698 mV)
+     - signoff-9
+   * - Views at 8.55 ns (G2, G4)
+     - outputs within 5 ps of flat timing, inputs with the block's OCV, antenna figures on every pin
+     - outputs within 1.0 ps nominal and 1.1 ps derated, inputs within 0.1 ps, 213 of 213 pins
+     - views-9
+   * - Own checks
+     - pass
+     - scan chains 681, 6 x 682 and 34 shift intact; SRAM clock pins within 116 ps; slice nets up to 115.9 um; four-state at 8.55 ns
+     - own-117
+   * - Releases 1.0 and 1.1 unchanged (G3)
+     - final-8 and the ECO database bit for bit from an empty folder
+     - final-8 and the ECO databases bit for bit and SIGNOFF PASS acq (29 checks) from commit 1f4c783, the grade bit for bit up to its repair stage; one ``make signoff`` over all three from an empty folder not run
+     - rebuild-3
+
 Release 1.1 against release 1.2
 -------------------------------
 
