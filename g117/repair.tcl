@@ -385,18 +385,95 @@ if {[dict size $changed_insts]} {
 }
 
 # ANTENNAS
-# GRADE: JUMPERS FIRST
-# Every diode is a load, so diodes added after detailed routing can take a
-# net past the fanout limit with no repair left to split it. In repair-5 and
-# repair-7 the round gave net20558 (rebuffer20566, 4 loads) five diodes, and
-# the gate stopped on a fanout of 9. The rounds before the last use jumpers
-# only, and only the last may add diodes.
+# GRADE: ONE DIODE AT EACH VIOLATING PIN
+# Every diode is a load. On a detailed route, repair_antennas puts a diode
+# beside every gate of a violating net: in repair-5, repair-7 and rebuild-4
+# net20558 (rebuffer20566, four loads), of which only rebuffer20564/A was
+# over the ratio (Metal4), got five diodes, and the gate stopped on a fanout
+# of 9. Jumpers serve only on a global route: rebuild-4's jumper rounds left
+# the same ten nets. Each round here therefore places one diode beside each
+# pin that check_antennas reports, joins it to the pin's net, legalizes it
+# with every other cell locked, and routes the changed nets again from new
+# guides.
+proc antenna_pins {report} {
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pins [dict create]
+    set pin ""
+    foreach line $lines {
+        if {[regexp {^Net: } $line]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst mterm]} {
+            set pin [list $inst $mterm]
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$pin eq ""} {
+                error "antenna report: a violation outside a pin: $line"
+            }
+            dict set pins $pin 1
+        }
+    }
+    return [dict keys $pins]
+}
+proc place_antenna_diodes {pins round} {
+    global block antenna_cell
+    set master [[ord::get_db] findMaster $antenna_cell]
+    global_route -start_incremental
+    set diodes {}
+    foreach pin $pins {
+        lassign $pin name mterm
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "antenna round: no instance $name"
+        }
+        set iterm [$inst findITerm $mterm]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "antenna round: no net at $name/$mterm"
+        }
+        set net [$iterm getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set diode [odb::dbInst_create $block $master ANTENNA_ROUND${round}_[llength $diodes]]
+        [$diode findITerm A] connect $net
+        $net setDoNotTouch $kept
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend diodes $diode
+        puts "ECO antenna round $round: [$diode getName] on [$net getName] beside $name/$mterm"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental
+    return [llength $diodes]
+}
 for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $out_dir/antenna.rpt]} {incr round} {
-    set antenna_method [expr {$round < $antenna_rounds - 1 ? "-jumper_only" : ""}]
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin {*}$antenna_method
+    set pins [antenna_pins $out_dir/antenna.rpt]
+    if {![llength $pins]} {
+        error "antenna round $round: check_antennas found violations that its report does not name"
+    }
+    puts "ECO antenna round $round: [place_antenna_diodes $pins $round] diodes"
     detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
 }
-check_antennas -report_file $out_dir/antenna.rpt
+if {[check_antennas -report_file $out_dir/antenna.rpt]} {
+    puts "ECO antenna violations remain after $antenna_rounds rounds"
+}
 
 # FILL
 filler_placement $fill_cells
