@@ -234,8 +234,8 @@ eco: $(ECO_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/slices.rpt
 # $(G117_SRC) with the patches of eco/ and then g117/. Its stages run the
 # release's scripts under g117/stage.tcl, which reads the grade's settings
 # after the release's and its SDC in place of the release's. Its own clock
-# tree stage is g117/cts.tcl and its own repair stage g117/repair.tcl. The
-# Python stages read only the floorplan and
+# tree stage is g117/cts.tcl, its own repair stage g117/repair.tcl and its clock
+# slew ECO g117/clock_slew.tcl. The Python stages read only the floorplan and
 # scan settings, which the grade keeps.
 G117 := $(BUILD)/g117
 G117_SRC := $(G117)/src
@@ -341,7 +341,8 @@ $(G117)/cts/$(DESIGN).odb: $(G117)/cts/inputs.sha
 
 g117-cts: $(G117)/cts/slices.rpt
 
-# Routing, repair and the final views, as in release 1.0.
+# Routing, repair and the final views, as in release 1.0, with the grade's own
+# repair stage and its clock slew ECO.
 $(G117)/groute/inputs.sha: $(G117)/cts/slices.rpt FORCE
 	$(call digest,$(G117)/cts/inputs.sha flow/global_route.tcl flow/keep_slices.tcl flow/rc.tcl flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
 
@@ -373,11 +374,19 @@ $(G117)/eco/inputs.sha: $(G117)/route/slices.rpt FORCE
 $(G117)/eco/$(DESIGN).odb: $(G117)/eco/inputs.sha
 	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(G117)/route/$(DESIGN).odb STAGE_SCRIPT=g117/repair.tcl $(G117_STAGE))
 
-$(G117)/final/inputs.sha: $(G117)/eco/slices.rpt FORCE
-	$(call digest,$(G117)/eco/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+# The grade's ECO on the repaired database for the clock slew at the typical
+# corner, which no stage before it times.
+$(G117)/clock/inputs.sha: $(G117)/eco/slices.rpt FORCE
+	$(call digest,$(G117)/eco/inputs.sha g117/clock_slew.tcl flow/rc.tcl $(G117_INPUTS))
+
+$(G117)/clock/$(DESIGN).odb: $(G117)/clock/inputs.sha
+	$(call timed,clock,STAGE_DIR=$(@D) INPUT_DB=$(G117)/eco/$(DESIGN).odb STAGE_SCRIPT=g117/clock_slew.tcl $(G117_STAGE))
+
+$(G117)/final/inputs.sha: $(G117)/clock/slices.rpt FORCE
+	$(call digest,$(G117)/clock/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
 
 $(G117)/final/$(DESIGN).odb: $(G117)/final/inputs.sha
-	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(G117)/eco/$(DESIGN).odb STAGE_SCRIPT=flow/final.tcl $(G117_STAGE))
+	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(G117)/clock/$(DESIGN).odb STAGE_SCRIPT=flow/final.tcl $(G117_STAGE))
 
 $(G117)/final/$(DESIGN).gds: $(G117)/final/$(DESIGN).odb
 	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(G117)/final/$(DESIGN).def $@)
