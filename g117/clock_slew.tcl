@@ -54,7 +54,10 @@ proc clock_slews {} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
+            } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+                    && ([[$iterm getInst] getMaster] isSequential || [[[$iterm getInst] getMaster] isBlock])} {
+                # The limit is that of the registers' and the SRAMs' clock
+                # pins; the tree's own buffers are not held to it.
                 set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
                 set slew [get_property [get_pins $name] slew_max]
                 if {![string is double -strict $slew]} {
