@@ -55,7 +55,7 @@ proc clock_slews {} {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"
-                    && ([[$iterm getInst] getMaster] isSequential || [[[$iterm getInst] getMaster] isBlock])} {
+                    && ([[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] isBlock])} {
                 # The limit is that of the registers' and the SRAMs' clock
                 # pins; the tree's own buffers are not held to it.
                 set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
