@@ -21,20 +21,20 @@ acq-117,bench_capture_cycles,116923
 acq-117,bench_cycles,496239
 acq-117,bench_pair_cycles,13399
 acq-117,bench_prn_cycles,189658
-acq-117,cell_area_um2,720803
+acq-117,cell_area_um2,722476
 acq-117,core_area_um2,4.42118e+06
 acq-117,die_area_um2,4.51546e+06
 acq-117,excepted_endpoints,42
 acq-117,exceptions,8
-acq-117,hold_slack_ns,0.074655
+acq-117,hold_slack_ns,0.072387
 acq-117,max_delays_ns,8.55
 acq-117,period_ns,8.55
-acq-117,power_mw,61.3434
+acq-117,power_mw,61.3948
 acq-117,search_cycles,6.18602e+06
-acq-117,setup_slack_ns,0.098543
+acq-117,setup_slack_ns,0.120381
 acq-117,synth_cells,46600
 acq-117,timed_endpoints,22521
-acq-117,wire_length_um,2.55754e+06
+acq-117,wire_length_um,2.56692e+06
 acq-eco1,bench_capture_cycles,105972
 acq-eco1,bench_cycles,485288
 acq-eco1,bench_pair_cycles,13399
