@@ -394,7 +394,7 @@ $(G117)/final/$(DESIGN).gds: $(G117)/final/$(DESIGN).odb
 g117: $(G117)/final/$(DESIGN).gds $(G117)/final/slices.rpt
 
 # HAND-OFF VIEWS
-# The views of the latest release, 1.2, are written under $(BUILD)/views from
+# The views of the latest release, 1.2.1, are written under $(BUILD)/views from
 # the grade's final database, tested there as a chip would use them, and only
 # then copied into views/, where they are committed. A whole sign-off run of
 # the grade compares the two ([[rebuilt]]).

@@ -188,7 +188,7 @@ column says what has run so far.
        slew and the skew to its capture registers, at placement, after
        routing and in sign-off (``scripts/clock_report.py`` and the run
        record of the grade)
-     - 2P macros' worst DOUT capture slack +0.148 ns placed (paths-1), +0.138 to +0.149 ns routed (own-117) and +0.137 to +0.150 ns with sign-off's SPEF (paths-4), against +0.063 ns with release 1.1's clocking; capture registers 45 to 68 ps after the clock pins, every pin register within 116 ps; clock pin slew 46 to 72 ps at slow
+     - release 1.2.1 (g117-6): 2P macros' worst DOUT capture slack +0.139 to +0.150 ns with signoff-14's SPEF (paths-6), capture registers 45 to 67 ps after the clock pins, every pin register within 116 ps, clock pin slew 46 to 74 ps at slow (own-g117-6); release 1.2 (g117-3): +0.148 ns placed (paths-1), +0.137 to +0.150 ns with sign-off's SPEF (paths-4); +0.063 ns with release 1.1's clocking
    * - G2
      - With release 1.2's views in ``views/``, the ``[[rebuilt]]`` entries of
        acq-eco1 compare them with views built from release 1.1's database
@@ -198,7 +198,7 @@ column says what has run so far.
        entries move to acq-117, and release 1.1's views stay in its tag.
      - the whole sign-off runs of acq, acq-eco1 and acq-117 in one ``make
        signoff``
-     - acq-eco1 without ``[[rebuilt]]`` passes on the ECO's database (signoff-12), acq-117's ``[[rebuilt]]`` pass with the grade's views (signoff-9, 5 of 5), acq passes on final-8 in rebuild-3; acq-117 itself fails on two routing faults (signoff/pending), and one ``make signoff`` over all three from an empty folder was not run
+     - acq-117 passes with its ``[[rebuilt]]`` entries on release 1.2.1's views (signoff-14, 5 of 5, SIGNOFF PASS); acq and acq-eco1 pass from an empty folder in one ``make signoff`` (rebuild-4, at commit 7a499da, whose grade lane stopped in its repair stage); one ``make signoff`` over all three from an empty folder at release 1.2.1's commit was not run
    * - G3
      - The grade's period and margins in ``flow/settings.tcl``, the release's
        scripts or ``eco/`` would change the inputs of every stage of release
@@ -210,7 +210,7 @@ column says what has run so far.
        ``eco/``.
      - a rebuild from an empty folder in which final-8 and the release 1.1
        database come out bit for bit
-     - rebuild-3: final-8, the ECO's route and final databases and the grade's databases up to detailed routing equal the cached ones bit for bit
+     - rebuild-3: final-8, the ECO's route and final databases and the grade's databases up to detailed routing equal the cached ones bit for bit; rebuild-4 (release 1.2.1's flow for releases 1.0 and 1.1): SIGNOFF PASS acq and acq-eco1 from an empty folder, record checks within 2%, not compared bit for bit because the cached databases were no longer on the machine
    * - G4
      - "Same footprint, either clock" promised the chip too much. A new
        implementation changes the clock insertion, the chain lengths, the
@@ -221,7 +221,7 @@ column says what has run so far.
        figure.
      - the hand-off note's figures from release 1.2's views, checked by
        ``scripts/check_views.py`` against the grade's flat timing at 8.55 ns
-     - hand-off note with figures from views-9, which passes ``check_views.py`` at 8.55 ns (outputs within 1.0 ps nominal and 1.1 ps derated, inputs within 0.1 ps, 213 of 213 antenna figures)
+     - hand-off note with figures from release 1.2.1's views (views-10), which pass ``check_views.py`` at 8.55 ns (outputs within 0.9 ps nominal and 1.0 ps derated, inputs within 0.1 ps, 213 of 213 antenna figures)
    * - G5
      - Figures tied to 9.43 ns stay on the grade's path: ``synth_clock_ps``
        9430, the four-state bench's half period, the search goal's 106,000
@@ -234,4 +234,4 @@ column says what has run so far.
        capture.
      - a search of the grade's flow and checks for 9.43 and 9430, and the
        goal in acq-117's whole run
-     - no 9.43, 9430 or 4.715 in ``g117/`` or ``build/g117/design.json`` but a line the grade's bench patch removes; the goal passes in signoff-9 with 6,186,016 cycles
+     - no 9.43, 9430 or 4.715 in ``g117/`` or ``build/g117/design.json`` but a line the grade's bench patch removes; the goal passes in signoff-9 and signoff-14 with 6,186,016 cycles

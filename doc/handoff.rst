@@ -2,19 +2,19 @@ Fagersta-ACQ hand-off
 =====================
 
 Fagersta-ACQ is one flat IHP SG13G2 macro with eight SRAMs, clocked at
-117 MHz on ``clk_acq`` and 50 MHz on ``hclk`` in release 1.2. The chip places it as a hard
+117 MHz on ``clk_acq`` and 50 MHz on ``hclk`` in release 1.2.1. The chip places it as a hard
 block and builds on the views in ``views/``: the LEF abstract, a Liberty model
 at the slow and the fast corner, the final netlist with and without supply
 pins, the SPEF of each corner, the SDC of each mode and the GDS.
 ``views/README.rst`` says how each is made. This note is for the engineer who
 places the macro on the chip.
 
-The views are those of release 1.2, the 117 MHz grade of release 1.1 (run
-record Release 1.2). Every figure here comes from the grade's final database,
-through its views (tested in run views-9), its whole sign-off run signoff-9
+The views are those of release 1.2.1, the 117 MHz grade of release 1.1 (run
+record Release 1.2.1). Every figure here comes from the grade's final database
+g117-6, through its views (tested in run views-10), its whole sign-off run signoff-14
 or the project's own checks, unless a row names an earlier release.
 
-Release 1.2 matches release 1.1 in its function, pins and footprint only. It
+Release 1.2.1, like release 1.2, matches release 1.1 in its function, pins and footprint only. It
 is a new implementation, with its own placement, clock tree, scan chains and
 routing, so a chip that used release 1.1 must redo the following:
 
@@ -23,10 +23,10 @@ routing, so a chip that used release 1.1 must redo the following:
 
    * - What the chip redoes
      - Release 1.1
-     - Release 1.2
+     - Release 1.2.1
    * - balance its ``clk_acq`` tree against the block's insertion at slow (views)
      - 2.285 to 3.314 ns
-     - 2.626 to 3.708 ns
+     - 2.705 to 3.745 ns
    * - bound the wire of ``rst_acq_n`` to one ``clk_acq`` period
      - 9.43 ns
      - 8.55 ns
@@ -38,7 +38,7 @@ routing, so a chip that used release 1.1 must redo the following:
      - ``hclk`` has the highest metal to gate ratio, 146.4
    * - time the block from the new views (Liberty, netlist, SPEF)
      - views-5
-     - views-9
+     - views-10
 
 Outline and pins
 ----------------
@@ -110,29 +110,29 @@ its registers, which sign-off measures.
      - Insertion in the view, earliest to latest register (rise)
    * - ``clk_acq``
      - slow_1p08V_125C
-     - 2.626 to 3.708 ns
+     - 2.705 to 3.745 ns
    * - ``clk_acq``
      - fast_1p32V_m40C
-     - 1.109 to 1.571 ns
+     - 1.128 to 1.590 ns
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.320 to 0.340 ns
+     - 0.318 to 0.348 ns
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.139 to 0.148 ns
+     - 0.138 to 0.150 ns
 
-The insertion is that of the views of release 1.2 (views-9), nominal and from
+The insertion is that of the views of release 1.2.1 (views-10), nominal and from
 a sharp edge at the clock pin. The mean arrival of ``clk_acq`` at the
-registers, which sign-off measures, is 3.209 ns at slow and 1.321 ns at fast, and that of ``hclk``
-0.480 ns and 0.187 ns (signoff-9). It is later than the insertion of the view, because
+registers, which sign-off measures, is 3.215 ns at slow and 1.320 ns at fast, and that of ``hclk``
+0.471 ns and 0.184 ns (signoff-14). It is later than the insertion of the view, because
 sign-off derates the tree and counts from the sg13g2_buf_4 that the block's
 SDC puts on every input, the clocks included. The grade's tree is built of
 sg13g2_buf_8 and sg13g2_buf_4 where release 1.1's was built of
-sg13g2_buf_16, so its insertion is 0.34 to 0.39 ns longer at slow.
+sg13g2_buf_16, so its insertion is 0.42 to 0.43 ns longer at slow.
 
 The chip must balance the registers that talk to the block against this
 insertion. Its ``clk_acq`` tree must reach the macro's clock pin earlier than
-those registers by 2.6 to 3.7 ns at slow, or 1.1 to 1.6 ns at fast. The ratio
+those registers by 2.7 to 3.7 ns at slow, or 1.1 to 1.6 ns at fast. The ratio
 between the corners (about 2.2) will differ from that of the chip's own tree,
 so the balance can be exact at one corner only, and the rest appears as skew
 at the sample and channel-manager ports. The ``hclk`` insertion is small.
@@ -178,7 +178,7 @@ block's timing by sg13g2_buf_4 and loaded with 20 fF. The chip's drivers must
 be at least that strong and its loads no larger.
 
 Seen from the chip, at the macro's pins and against the clock at the macro's
-clock pin, the views of release 1.2 (views-9) give these worst figures. The
+clock pin, the views of release 1.2.1 (views-10) give these worst figures. The
 input figures include the block's OCV. A negative setup time is caused by the
 clock insertion.
 
@@ -192,34 +192,34 @@ clock insertion.
      - Clock to output at 20 fF
    * - sample
      - slow
-     - -1.953 ns
-     - 2.522 ns
+     - -1.940 ns
+     - 2.498 ns
      -
    * - sample
      - fast
-     - -0.816 ns
-     - 1.047 ns
+     - -0.815 ns
+     - 1.040 ns
      -
    * - channel manager
      - slow
-     - -1.184 ns
-     - 2.422 ns
-     - 3.604 to 4.240 ns
+     - -1.205 ns
+     - 2.455 ns
+     - 3.579 to 4.236 ns
    * - channel manager
      - fast
-     - -0.501 ns
-     - 1.037 ns
-     - 1.511 to 1.779 ns
+     - -0.508 ns
+     - 1.051 ns
+     - 1.508 to 1.780 ns
    * - AHB-Lite
      - slow
-     - 3.843 ns
-     - -0.223 ns
-     - 0.830 to 1.199 ns
+     - 3.905 ns
+     - -0.211 ns
+     - 0.828 to 1.153 ns
    * - AHB-Lite
      - fast
-     - 1.339 ns
-     - -0.081 ns
-     - 0.350 to 0.472 ns
+     - 1.358 ns
+     - -0.078 ns
+     - 0.349 to 0.456 ns
 
 Using the timing views
 ----------------------
@@ -234,16 +234,16 @@ models are nominal, with one exception:
   block's flat timing.
 * The setup, hold and recovery arcs of the inputs would not derate, so each
   is moved by the difference between the block's derated and nominal flat
-  slack of that input (``flow/input_ocv.tcl``), 27.1 to 228.5 ps at slow and
-  11.5 to 96.0 ps at fast. The input checks from the view therefore equal the
+  slack of that input (``flow/input_ocv.tcl``), up to 228.2 ps at slow and
+  95.6 ps at fast. The input checks from the view therefore equal the
   block's derated flat timing, with or without the chip's derates, and lie up
-  to 228.5 ps (slow) and 96.0 ps (fast) below its nominal flat timing.
+  to 228.2 ps (slow) and 95.6 ps (fast) below its nominal flat timing.
 * Every output leaves from a register, ``hrdata`` included since release 1.1,
   so the single delay of each arc serves setup and hold alike.
 
-In views-9 (``scripts/check_views.py`` on the grade's database, with the
+In views-10 (``scripts/check_views.py`` on the grade's database, with the
 clocks at 8.55 ns and 20 ns) the 172 output checks agreed with flat timing
-within 1.0 ps nominal and 1.1 ps derated, and the 109 input checks with
+within 0.9 ps nominal and 1.0 ps derated, and the 109 input checks with
 derated flat timing within 0.1 ps, at both corners. In release 1.0 (views-4)
 the ``hrdata`` hold slack from the view was up to 971.8 ps (slow) and 324.0 ps
 (fast) too high and the derated input checks up to 213.7 ps and 93.8 ps too
@@ -256,7 +256,7 @@ reaches, the diffusion area of an output's driver, and the partial metal and
 cut area of the block's own wiring of the pin's net on each layer, which the
 kit's cumulative area rules use. ``scripts/check_views.py`` traces those
 areas again in the GDS and found all 213 pins equal to the database's
-(views-9). The largest ratio of metal to gate area inside the block is that of
+(views-10). The largest ratio of metal to gate area inside the block is that of
 ``hclk``, 146.4 (56.0 in release 1.1).
 
 The SDC of each mode (``acq.func.sdc``, ``acq.shift.sdc``) is the block's own,
@@ -304,7 +304,7 @@ running north-south at a pitch of 75.6 um per net. The block has no pin on
 TopMetal2 and no shape there. The chip grid that the block assumes, the
 crossings through which it is fed and its static drop with that feed are given
 in the interface note, section Supply. With that feed the worst static drop
-is 0.058% (0.698 mV) at 61.34 mW on the workload at 8.55 ns (signoff-9), against 3% per
+is 0.059% (0.704 mV) at 61.39 mW on the workload at 8.55 ns (signoff-14), against 3% per
 rail. Release 1.1 drew 68.9 mW at 9.43 ns (signoff-7). The chip's own drop from its pads to
 the crossings adds to the block's and must fit in the chip's share of the
 3%.
@@ -354,13 +354,15 @@ Both pins are static in each mode. ``scan_en`` at 1 selects the scan input of
 every flop and opens every clock gate. Capture (``scan_en`` 0 with
 ``test_mode`` 1) is not timed. All 4,807 flops are on a chain and every chain
 shifted intact in simulation (``scripts/scan_shift.py`` on the grade's
-database). In mode shift the worst setup slack is +7.478 ns and the worst
-hold slack +0.075 ns (signoff-9).
+database). In mode shift the worst setup slack is +7.433 ns and the worst
+hold slack +0.072 ns (signoff-14).
 
-The chains of release 1.2 have the lengths of release 1.1's, but the flops
-were stitched by location after a new placement, so their order differs in
-every chain. The chip's scan patterns for all eight chains must be generated
-again from the netlist of release 1.2. In mode func the scan ports are
+The chains of release 1.2.1 have the lengths of release 1.1's, but the flops
+were stitched by location after the grade's new placement, so their order
+differs in every chain. Release 1.2.1 keeps release 1.2's placement and the
+stages that stitch the chains, but its repair stage buffers nets again, so
+the chip's scan patterns for all eight chains must be generated from the
+netlist of release 1.2.1. In mode func the scan ports are
 constant or unread, and the block's SDC gives them half a period.
 
 SRAM pins
@@ -397,16 +399,13 @@ nets.
 Known limits and open items
 ---------------------------
 
-Release 1.2 is not signed off. Its whole sign-off run signoff-9 on
-``signoff/acq-117.toml`` passed 28 checks in both modes and failed on two
-faults that stay in ``signoff/pending``: one TopMetal1 spacing fault (TM1.b,
-1.64 um) between ``_37372_`` and ``u_lane0.u_specmul.spectrum_element[2]`` at
-1403.66, 707.07 um, and 2.603 ns of slew at
-``u_lane0.u_specmul.spectrum_element[10]/D`` against 2.507 ns at slow. The
-chip's DRC will show the first, and its timing the second. The configurations
-of releases 1.0 and 1.1 still pass on their databases (rebuild-3 and
-signoff-12). The limits below remain for the chip, each with the run that
-shows it.
+Release 1.2.1 is signed off: its whole sign-off run signoff-14 on
+``signoff/acq-117.toml`` ends SIGNOFF PASS with 31 checks in both modes, and
+``signoff/pending`` holds no row. The two faults of release 1.2, a TopMetal1
+spacing fault and 2.603 ns of slew at one register, are gone (run record
+Release 1.2.1). The configurations of releases 1.0 and 1.1 still pass, on
+the databases that rebuild-4 built again from an empty folder. The limits below remain for the chip, each with
+the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -414,18 +413,18 @@ shows it.
    * - Item
      - Figure
      - Run
-   * - worst setup inside the block, slow (``cm_res_ready`` to ``cm_res_data[58]``)
-     - +0.099 ns
-     - signoff-9
-   * - worst hold inside the block, fast (``u_lane0.u_fft.copy_a[19]`` to ``u_spec0.wr_data_q[19]``)
-     - +0.075 ns
-     - signoff-9
+   * - worst setup inside the block, slow (``cm_res_ready`` to ``cm_res_data[0]``)
+     - +0.120 ns
+     - signoff-14
+   * - worst hold inside the block, fast (``u_capture.term_qc_q[7]`` to ``u_capture.term_qc_q[8]``)
+     - +0.072 ns
+     - signoff-14
    * - a status change reaches a read one ``hclk`` cycle later than in release 1.0, counted from the ``clk_acq`` edge at which the bit changes (interface note, Registers)
      - up to 4 cycles, and 5 from the edge that takes a request or the last result
      - bench run ``test=status_lag`` in eco-rtl-5 and g117-rtl-1
    * - the input checks of the Liberty views carry the block's OCV, so without derates they read pessimistic
-     - up to 228.5 ps (slow) and 96.0 ps (fast)
-     - views-9
+     - up to 228.2 ps (slow) and 95.6 ps (fast)
+     - views-10
    * - every chain was stitched again, so all patterns must be generated again
      - 681, 6 x 682 and 34 flops
      - ``scripts/scan_shift.py`` on the grade's database
@@ -433,11 +432,11 @@ shows it.
 The hold margin inside the block is small. A chip that times the block flat
 with other parasitics or derates must keep it in view.
 
-The project's own checks pass on the grade's database (run own-117).
+The project's own checks pass on the grade's database (run own-g117-6).
 ``scripts/clock_report.py`` puts every SRAM clock pin within 116 ps of its pin
-registers at slow and 49 ps at fast, with the capture registers at the 2P
-macros' outputs 45 to 68 ps after the pins at slow.
+registers at slow and 51 ps at fast, with the capture registers at the 2P
+macros' outputs 45 to 67 ps after the pins at slow.
 ``scripts/check_slices.py`` finds every SRAM pin register fixed with no data
-net longer than 115.9 um, and ``scripts/check_floorplan.py``,
+net longer than 115.4 um, and ``scripts/check_floorplan.py``,
 ``scripts/scan_shift.py`` and ``scripts/four_state.sh`` (on the patched RTL
 and the grade's synthesized netlist, at 8.55 ns) pass.

@@ -240,7 +240,7 @@ alone: ``the grade's bench needs +period_ns``), and it paces the samples at
 checks pass all twelve runs (run g117-rtl-1 before the patch and so-bench4
 with it, ``signoff run signoff/acq-117.toml --only design,bench -j 4``), with
 the lags in the table above and a capture of 116,923 cycles. Its coverage and
-mutants ran in the grade's whole sign-off runs (signoff-9: 99.82% of lines,
+mutants ran in the grade's whole sign-off runs (signoff-9 and signoff-14: 99.82% of lines,
 99.60% of branches, 30 of 30 mutants and 17 of 20 in control, the same three
 survivors).
 

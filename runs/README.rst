@@ -499,3 +499,39 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - 747,070
      - `Release 1.2 <release-1.2.rst>`_
+   * - rebuild-4
+     - fresh clone of commit 7a499da, ``make signoff``; SIGNOFF PASS acq and acq-eco1, the grade stopped at its repair stage's gate
+     - +0.810
+     - 0.000
+     - +0.019
+     - not reported
+     - 0
+     - 747,070
+     - `Release 1.2.1 <release-1.2.1.rst>`_
+   * - repair-9 last global route
+     - the grade's last global route after its repair, fitted capacitance
+     - -0.410
+     - -6.019
+     - +0.019
+     - 0
+     - not run
+     - not reported
+     - `Release 1.2.1 <release-1.2.1.rst>`_
+   * - signoff-13
+     - sign-off run on repair-9's final database, SIGNOFF FAIL (one clock pin at 151.37 ps at typical)
+     - +0.120
+     - 0.000
+     - +0.070
+     - not reported
+     - 0
+     - 722,454
+     - `Release 1.2.1 <release-1.2.1.rst>`_
+   * - signoff-14
+     - sign-off run of release 1.2.1 on g117-6, SIGNOFF PASS
+     - +0.120
+     - 0.000
+     - +0.072
+     - not reported
+     - 0
+     - 722,476
+     - `Release 1.2.1 <release-1.2.1.rst>`_
