@@ -1,5 +1,32 @@
 # Changelog
 
+## 1.2.1
+
+Release 1.2's 117 MHz grade built again from its repair stage, with the two
+routing faults of release 1.2 fixed in the grade's own stages, and signed off
+by ``signoff/acq-117.toml`` (run record Release 1.2.1). Database g117-6.
+
+- RTL and bench: unchanged. The project's own check ``scripts/peak_clock.sh``
+  (``make peak-clock-check``, in CI) runs release 1.1's RTL with a check of
+  each lane's peak clock enable and fails on mutant 112, which sign-off's
+  bench cannot see. The specification states when the peak clock is enabled.
+- Flow: the grade's own repair stage ``g117/repair.tcl``. It makes the
+  TopMetal1 tracks again at the layer's width plus spacing (3.28 um, where
+  the platform gives 2.28 um), routes every net again from one last global
+  route, repairs antennas and then slew, capacitance and fanout on that route
+  with Metal5 and TopMetal1 capacitance fitted to the extracted g117-3,
+  places one diode beside each pin over the antenna ratio after detailed
+  routing, and stops on any slew, capacitance or fanout violation after the
+  last route (``g117/route_gate.tcl``). A new ECO stage,
+  ``g117/clock_slew.tcl``, holds the clock pins to 150 ps at the typical
+  corner, which no stage timed, by giving an overloaded tree net's driver the
+  next larger buffer.
+- Views: those of release 1.2.1 (views-10).
+- Build: ``make signoff`` runs two lanes, release 1.0 and its ECO on 7
+  threads beside the grade on 8.
+- Docs: the README gives one table for the two shipped grades. The tables of
+  releases 1.0, 1.1 and 1.2 moved to their run records.
+
 ## 1.2
 
 The 117 MHz grade of release 1.1: a new implementation of the same RTL in the
