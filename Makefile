@@ -39,7 +39,7 @@ define timed
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 views check-views signoff signoff-release signoff-acq signoff-eco1 signoff-117 picture check-floorplan early peak-clock-check ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 g117-views views check-views signoff signoff-release signoff-acq signoff-eco1 signoff-117 picture check-floorplan early peak-clock-check ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -465,17 +465,24 @@ endef
 
 # Each level is a target of its own. make signoff runs two lanes side by
 # side, release 1.0, its ECO and their sign-offs on RELEASE_THREADS, and the
-# grade, its views and its sign-off on GRADE_THREADS, which together fill the
-# machine's 15 cores. The thread count leaves the databases unchanged.
+# grade and its views on GRADE_THREADS, which together fill the machine's 15
+# cores. The grade's sign-off compares its ports and outline with the ECO's
+# database ([frozen]), so it starts once the release lane has ended, on the
+# cores of both lanes; only then does one make build the ECO's database if the
+# release lane left it unbuilt. The thread count leaves the databases
+# unchanged.
 RELEASE_THREADS ?= 7
 GRADE_THREADS ?= 8
 SIGNOFF_JOBS ?= 8
 
 signoff:
-	status=0; \
+	status=0; grade=0; \
 	THREADS=$(RELEASE_THREADS) $(MAKE) signoff-release SIGNOFF_JOBS=$(RELEASE_THREADS) & release=$$!; \
-	THREADS=$(GRADE_THREADS) $(MAKE) signoff-117 SIGNOFF_JOBS=$(GRADE_THREADS) || status=1; \
+	THREADS=$(GRADE_THREADS) $(MAKE) g117-views || grade=1; \
 	wait $$release || status=1; \
+	if (( grade == 0 )); then \
+	    THREADS=$(GRADE_THREADS) $(MAKE) signoff-117 SIGNOFF_JOBS=$$(( $(RELEASE_THREADS) + $(GRADE_THREADS) )) || status=1; \
+	else status=1; fi; \
 	exit $$status
 
 signoff-release:
@@ -496,7 +503,9 @@ signoff-eco1: $(ECO_BUILD)/final/$(DESIGN).gds
 	$(call own_checks,$(ECO_BUILD)/final,$(ECO_BUILD)/synth/$(DESIGN).v,$(ECO_BUILD)/checks,$(ECO_BUILD)/design.json,$(SDC)) \
 	exit $$status
 
-signoff-117: $(G117)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+g117-views: $(G117)/final/$(DESIGN).gds $(G117)/final/slices.rpt $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+
+signoff-117: $(G117)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(ECO_BUILD)/final/$(DESIGN).odb
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN)-117.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-117 || status=1; \
 	$(call own_checks,$(G117)/final,$(G117)/synth/$(DESIGN).v,$(G117)/checks,$(G117)/design.json,$(G117_SDC)) \
