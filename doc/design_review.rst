@@ -198,7 +198,7 @@ column says what has run so far.
        entries move to acq-117, and release 1.1's views stay in its tag.
      - the whole sign-off runs of acq, acq-eco1 and acq-117 in one ``make
        signoff``
-     - acq-117 passes with its ``[[rebuilt]]`` entries on release 1.2.1's views (signoff-14, 5 of 5, SIGNOFF PASS); acq and acq-eco1 pass from an empty folder in one ``make signoff`` (rebuild-4, at commit 7a499da, whose grade lane stopped in its repair stage); one ``make signoff`` over all three from an empty folder at release 1.2.1's commit was not run
+     - one ``make signoff`` from an empty folder at commit 0d38425 (rebuild-5): SIGNOFF PASS acq, acq-eco1 and acq-117, whose ``[[rebuilt]]`` entries passed on release 1.2.1's views (5 of 5); also signoff-14 (5 of 5). At the tag v1.2.1, one commit earlier, whose ``make signoff`` differs only in the order of its targets, the whole run was not made
    * - G3
      - The grade's period and margins in ``flow/settings.tcl``, the release's
        scripts or ``eco/`` would change the inputs of every stage of release
@@ -210,7 +210,7 @@ column says what has run so far.
        ``eco/``.
      - a rebuild from an empty folder in which final-8 and the release 1.1
        database come out bit for bit
-     - rebuild-3: final-8, the ECO's route and final databases and the grade's databases up to detailed routing equal the cached ones bit for bit; rebuild-4 (release 1.2.1's flow for releases 1.0 and 1.1): SIGNOFF PASS acq and acq-eco1 from an empty folder, record checks within 2%, not compared bit for bit because the cached databases were no longer on the machine
+     - rebuild-5 (commit 0d38425, empty folder, one ``make signoff``): every stage database of final-8 and the ECO's route and final databases equal rebuild-4's bit for bit, and their netlists, SPEF (but the date line) and GDS (but its time stamps) equal the views handed over at v1.0 and v1.1; SIGNOFF PASS acq and acq-eco1, record checks 20 of 20 within 2%. Earlier: rebuild-3 bit for bit against the cache, rebuild-4 SIGNOFF PASS for both
    * - G4
      - "Same footprint, either clock" promised the chip too much. A new
        implementation changes the clock insertion, the chain lengths, the

@@ -404,7 +404,8 @@ Release 1.2.1 is signed off: its whole sign-off run signoff-14 on
 release run signoff-15 passes too, and ``signoff/pending`` holds no row. The two faults of release 1.2, a TopMetal1
 spacing fault and 2.603 ns of slew at one register, are gone (run record
 Release 1.2.1). The configurations of releases 1.0 and 1.1 still pass, on
-the databases that rebuild-4 built again from an empty folder. The limits below remain for the chip, each with
+the databases that rebuild-5 built again, bit for bit, from an empty
+folder in one ``make signoff``, which signed off all three levels. The limits below remain for the chip, each with
 the run that shows it.
 
 .. list-table::

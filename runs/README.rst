@@ -535,3 +535,12 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - 722,476
      - `Release 1.2.1 <release-1.2.1.rst>`_
+   * - rebuild-5
+     - fresh clone of commit 0d38425, one ``make signoff`` from an empty folder; SIGNOFF PASS acq, acq-eco1 and acq-117 (g117-6 again, bit for bit), record 20 of 20 each, 187 minutes
+     - +0.120
+     - 0.000
+     - +0.072
+     - not reported
+     - 0
+     - 722,476
+     - `Release 1.2.1 <release-1.2.1.rst>`_

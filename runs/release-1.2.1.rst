@@ -65,6 +65,9 @@ Runs
    * - ln-4 to ln-8
      - long nets with a weak driver (section Long nets with a weak driver)
      - -
+   * - rebuild-5
+     - ``make signoff`` in a fresh clone of commit 0d38425 beside the locked files, with an empty build folder and an empty ``HOME``
+     - SIGNOFF PASS acq (30 passed), acq-eco1 (31) and acq-117 (32), record 20 of 20 each; own checks and view check pass; final-8, the ECO's and the grade's databases bit for bit; 187 minutes on 15 threads
 
 The TopMetal1 spacing fault
 ---------------------------
@@ -639,25 +642,137 @@ One make signoff from an empty folder
 -------------------------------------
 
 rebuild-4 cloned commit 7a499da into an empty folder and ran ``make
-signoff`` (7 threads for release 1.0 and its ECO, 8 for the grade) from 09:35.
-The release lane ended after 161 minutes with SIGNOFF PASS acq (29 passed)
-on final-8 and SIGNOFF PASS acq-eco1 (30 passed, its record check within 2%
-of ``runs/signoff.csv``) on the ECO's database, and the project's own checks
-of both passed. The lock check was not applicable there, because the clone's
-folder had no locked files beside it. The databases of releases 1.0 and 1.1
-were not compared bit for bit, since the earlier builds were no longer on
-the machine. The grade's lane stopped at that commit's repair stage, on the
-gate (``rebuffer20566/X``, fanout 9), which is how the one-diode rounds came
-about. repair-9 and the stages after it started from rebuild-4's detailed
-route. A whole ``make signoff`` from one commit of release 1.2.1, from an empty
-folder to all three verdicts, was not run: the grade's chain alone takes
-about three hours on 8 threads.
+signoff`` (7 threads for release 1.0 and its ECO, 8 for the grade). Its
+release lane ended after 161 minutes with SIGNOFF PASS acq (29 passed) and
+SIGNOFF PASS acq-eco1 (30 passed); its grade lane stopped at that commit's
+repair stage, on the gate (``rebuffer20566/X``, fanout 9), which is how the
+one-diode rounds came about. repair-9 and the stages after it started from
+rebuild-4's detailed route.
+
+At the release's commit 9737dcf, ``make signoff`` started the grade's
+sign-off as soon as the grade's views were built. Its frozen check reads the
+ECO's database, and the grade's lane had no rule that waited for the release
+lane to write it. Commit 0d38425 changes only that: the grade's lane builds
+the grade and its views (``make g117-views``), waits for the release lane,
+and then runs ``make signoff-117`` on the cores of both lanes
+(``signoff run -j 15``). No stage's inputs changed.
+
+rebuild-5 cloned commit 0d38425 into a new folder beside the locked
+files, with ``build`` a link to an empty folder, an empty ``HOME`` and its
+own ``TMPDIR``, and ran ``make signoff`` as the README gives it, with no
+other argument, at 15:34. It ended at 18:41 with exit status 0, after 187
+minutes on the machine's 15 cores (Intel Xeon at 2.0 GHz): the release lane
+on 7 threads, the grade's lane on 8, and the grade's sign-off on 15 once the
+release lane had ended. Its verdicts::
+
+    SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS acq-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS acq-117: 32 passed; not applicable: levels, faults
+
+The lock check passed in all three (3 of 3 items), and each record check
+held its 20 figures within 2% of ``runs/signoff.csv`` (20 of 20 items). Setup,
+hold and power of each level equal its rows there to the digits
+that sign-off prints: acq +0.81027 ns, +0.019214 ns, 68.856 mW; acq-eco1
++0.81172 ns, +0.019214 ns, 68.902 mW; acq-117 +0.12038 ns, +0.072387 ns,
+61.395 mW. The project's own checks
+(``check_floorplan.py``, ``check_slices.py``, ``clock_report.py``,
+``scan_shift.py``, ``four_state.sh``) passed on final-8, on the ECO's
+database and on the grade's, and ``scripts/check_views.py`` passed on the
+rebuilt views within views-10's figures (0.9 ps nominal, 1.0 ps derated,
+0.1 ps on inputs, 213 of 213 pins with their antenna figures). The log has
+no FAIL line.
+
+The rebuilt files were compared byte by byte (``cmp``, SHA-256) with the
+views handed over at each release's tag and with the databases that earlier
+runs had left in the cache:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files of rebuild-5
+     - Compared with
+     - Result
+   * - final-8: every stage database from synthesis to final, its DEF, SDC and both netlists
+     - rebuild-4's databases
+     - equal
+   * - final-8: both netlists, both SPEF files, the GDS
+     - ``views/`` at tag v1.0
+     - equal, the SPEF files but their ``*DATE`` line, the GDS but the time stamps of its library and structure headers (414 records)
+   * - release 1.1: the ECO's synthesis netlist, route and final databases, DEF, SDC and both netlists
+     - rebuild-4's, and those of the cache that signoff-14's frozen check read
+     - equal
+   * - release 1.1: both netlists, both SPEF files, the GDS
+     - ``views/`` at tag v1.1
+     - equal, with the same two exceptions
+   * - the grade: every stage database from synthesis through the repair stage, the clock slew stage and final, its DEF, SDC and both netlists
+     - g117-6, the database of signoff-14
+     - equal
+   * - the grade's views
+     - ``views/`` of this release
+     - LEF, both Liberty files, both SDC files and both netlists equal; the SPEF files but their ``*DATE`` line, the GDS but its time stamps
+
+The GDS comparison zeroed the time stamps of the BGNLIB and BGNSTR records in
+a scratch script and hashed the rest; it gives different hashes for the v1.0
+and v1.1 GDS. It is not part of the project.
+
+Times, from the log's stage lines and the files' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release lane, 7 threads
+     - Grade lane, 8 threads
+   * - synthesis
+     - 72 s
+     - 80 s
+   * - floorplan, macros, pins, slices, grid
+     - 17 s
+     - 16 s
+   * - global placement, table, scan, ties, detailed placement
+     - 320 s, 2 s, 14 s, 4 s, 88 s
+     - 271 s, 2 s, 14 s, 3 s, 105 s
+   * - clock tree
+     - 164 s
+     - 598 s (``g117/cts.tcl``)
+   * - global route, shift-mode hold
+     - 205 s, 55 s
+     - 425 s, 58 s
+   * - detailed route
+     - 1,866 s
+     - 3,795 s
+   * - repair stage
+     - 2,149 s (``flow/eco.tcl``)
+     - 2,757 s (``g117/repair.tcl``)
+   * - clock slew stage
+     - -
+     - 557 s
+   * - final stage and GDS
+     - 123 s and 17 s: final-8 at 85 minutes
+     - 105 s and 18 s: the grade's GDS at 147 minutes
+   * - whole sign-off run of acq, own checks
+     - 85 to 111 minutes (``-j 7``), then 2 minutes
+     - -
+   * - release 1.1: synthesis, ECO, final stage and GDS
+     - 92 s, 463 s, 123 s and 21 s: GDS at 126 minutes
+     - -
+   * - whole sign-off run of acq-eco1, own checks
+     - 126 to 153 minutes (``-j 7``), then 3 minutes; the lane ended at 156
+     - -
+   * - views (abstract, antennas, Liberty, SDC)
+     - -
+     - 10 s, 2 s, 71 s and 97 s, 36 s and 39 s: done at 151 minutes, then idle until 156
+   * - whole sign-off run of acq-117 (``-j 15``), own checks, view check
+     - 156 to 180 minutes, then 3 minutes, then 4 minutes: end at 187
+     -
 
 What the release does not include
 ---------------------------------
 
-* One ``make signoff`` from an empty folder at the release's commit, ending
-  in all three verdicts (section above).
+* rebuild-5 ran at commit 0d38425, one commit after the tag v1.2.1, which
+  changes only the order of the targets in ``make signoff`` (section One make
+  signoff from an empty folder). At the tagged commit itself a whole ``make
+  signoff`` was not run.
 * The per-layer wire lengths and the DOUT capture slacks of g117-3 with
   sign-off's SPEF come from release 1.2's record where it gives them; the
   figures that it does not give, such as g117-3's wire length by layer after

@@ -1,5 +1,14 @@
 # Changelog
 
+## Unreleased
+
+- Build: `make signoff` builds the grade and its views (`make g117-views`)
+  beside release 1.0 and its ECO, and starts the grade's sign-off once the
+  release lane has ended, since its frozen check reads the ECO's database; it
+  then runs on all 15 threads. No stage's inputs changed. rebuild-5 ran it
+  from an empty folder at commit 0d38425: SIGNOFF PASS for acq, acq-eco1 and
+  acq-117, every database bit for bit (run record Release 1.2.1).
+
 ## 1.2.1
 
 Release 1.2's 117 MHz grade built again from its repair stage, with the two

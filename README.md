@@ -53,7 +53,7 @@ mutants are the same.
 | Views against flat timing | outputs within 5 ps, inputs with the block's OCV, antenna figures on every pin | 1.4 ps nominal, 1.5 ps derated, inputs 0.1 ps, 213 of 213 (views-5) | 0.9 ps nominal, 1.0 ps derated, inputs 0.1 ps, 213 of 213 (views-10) |
 | Scan | 8 chains shift intact | 681, 6 x 682 and 34 flops | 681, 6 x 682 and 34 flops, stitched again (own-g117-6) |
 | Four-state reset | no unknown output after reset | none | none, at 8.55 ns (own-g117-6) |
-| `make signoff` from an empty folder | SIGNOFF PASS for every level, figures within 2% of the record | SIGNOFF PASS for releases 1.0 and 1.1 (rebuild-2) | not run at the release's commit; rebuild-4 at an earlier commit passed releases 1.0 and 1.1 and stopped in the grade's repair stage |
+| `make signoff` from an empty folder | SIGNOFF PASS for every level, figures within 2% of the record | SIGNOFF PASS for releases 1.0 and 1.1, record 20 of 20 each, databases bit for bit (rebuild-5) | SIGNOFF PASS, record 20 of 20, own checks and view check pass, database bit for bit; 187 minutes on 15 threads for all three (rebuild-5, commit 0d38425) |
 
 ## What is closed and what is open
 
@@ -61,8 +61,9 @@ Closed: the specification, the reference model, the RTL at full size (two
 lanes, eight SRAMs), the bench, coverage and mutants, the flow to GDS, the
 slice registers through routing, the SRAM clock pins and read paths, the
 record of sign-off figures (`runs/signoff.csv`), sign-off of releases 1.0,
-1.1 and 1.2.1, their hand-off views and the views' test, and the project's
-own checks. Release 1.2.1 closed the two routing faults of release 1.2 in
+1.1 and 1.2.1, their hand-off views and the views' test, the project's
+own checks, and the rebuild of all three levels by one `make signoff` from
+an empty folder (rebuild-5). Release 1.2.1 closed the two routing faults of release 1.2 in
 the grade's own repair stage: the TopMetal1 tracks at the layer's real pitch
 ended the spacing fault, and a repair on the last global route with
 capacitance fitted to the extraction buffered the long nets of weak drivers.
@@ -72,10 +73,10 @@ typical corner (run record Release 1.2.1).
 
 Open:
 
-- One `make signoff` from an empty folder at release 1.2.1's commit, ending
-  in all three verdicts, was not run. rebuild-4, at an earlier commit, passed
-  releases 1.0 and 1.1 from an empty folder and stopped in the grade's repair
-  stage, whose antenna rounds were changed after it.
+- rebuild-5, the one `make signoff` from an empty folder that ended in all
+  three verdicts, ran at commit 0d38425, one commit after the tag v1.2.1,
+  which changes only the order of the targets in `make signoff`. At the
+  tagged commit a whole `make signoff` was not run.
 - Mutant survivors 100, 109 and 112 stand in sign-off's count. 112 (the peak
   clock enable stuck at 1) has the project's own check, `make
   peak-clock-check`, because sign-off's bench may not read inside `dut`.
@@ -123,17 +124,21 @@ final-8, `signoff/acq-eco1.toml` on the ECO's database and
 (`check_floorplan.py`, `check_slices.py`, `clock_report.py`, `scan_shift.py`,
 `four_state.sh`), and `scripts/check_views.py` on the views. Each level is a
 target of its own (`signoff-acq`, `signoff-eco1`, `signoff-117`). It takes
-hours and runs outside CI. rebuild-4 ran it from an empty folder at commit
-7a499da: the release lane took 161 minutes to SIGNOFF PASS for releases 1.0
-and 1.1, and the grade's lane stopped in its repair stage (run record Release
-1.2.1).
+hours and runs outside CI. The grade's sign-off reads the ECO's database, so
+it starts when the release lane has ended, on all 15 threads. rebuild-5 ran
+it in a fresh clone of commit 0d38425 with an empty build folder and an empty
+`HOME`: SIGNOFF PASS acq, acq-eco1 and acq-117 with every record figure
+within 2%, the own checks and the view check passing, final-8, the release
+1.1 database and the grade's database bit for bit, in 187 minutes (run
+record Release 1.2.1).
 
 Other targets: `make cases` writes the bench's cases from the model; `make
 synth`, `make floorplan`, `make place` and so on to `make final` run the
 stages of release 1.0, each saving a database under `build/`; `make eco`
 runs the ECO of release 1.1 under `build/eco1/`; `make g117` builds the
 grade under `build/g117/`, and `make g117-place`, `g117-cts`, `g117-groute`
-and `g117-route` stop on the way. A stage runs again when the content of its
+and `g117-route` stop on the way; `make g117-views` builds the grade and
+its views under `build/views` without copying them into `views/`. A stage runs again when the content of its
 inputs changes. `build/` may be a link to a cache folder. `make views` writes
 the hand-off views from the grade's final database, tests them with
 `scripts/check_views.py` and copies them into `views/`, where they are
