@@ -6,7 +6,10 @@ built again from its repair stage with the two routing faults of release 1.2
 fixed where they arose: signoff-14 ends SIGNOFF PASS and the release run signoff-15 ends SIGNOFF PASS with the release bars. Its database is g117-6, the final
 stage that ``make g117`` of commit af02de5 built in runs repair-9 and clock-3. The RTL,
 the bench, the pins, the outline and every stage up to detailed routing are
-release 1.2's, and no input of a release 1.0 or 1.1 stage changed.
+release 1.2's, and no input of a release 1.0 or 1.1 stage changed. rebuild-5, one
+``make signoff`` from an empty folder, built releases 1.0 and 1.1 and the
+grade again bit for bit and ended SIGNOFF PASS for all three (section One
+make signoff from an empty folder).
 
 Runs
 ----
