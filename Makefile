@@ -39,7 +39,7 @@ define timed
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
 
-.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 g117-views views check-views signoff signoff-release signoff-acq signoff-eco1 signoff-117 picture check-floorplan early peak-clock-check ci cases model-test clean FORCE
+.PHONY: all synth floorplan place cts route repair final eco-design eco-synth eco eco2-design eco2 g117-eco2-design g117-eco2 signoff-eco2 signoff-117-eco2 g117-design g117-synth g117-place g117-cts g117-groute g117-route g117 g117-views views check-views signoff signoff-release signoff-acq signoff-eco1 signoff-117 picture check-floorplan early peak-clock-check ci cases model-test clean FORCE
 FORCE:
 
 all: place
@@ -182,12 +182,12 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/slices.rpt
 
 # RELEASE 1.1 ECO
-# The patches in eco/ are applied to a copy of rtl/, tb/ and design.json under
-# $(ECO_SRC). $(ECO_BUILD)/design.json is that copy with the paths of the
-# patched files.
+# Release 1.1's patches in eco/ are applied to a copy of rtl/, tb/ and
+# design.json under $(ECO_SRC). $(ECO_BUILD)/design.json is that copy with the
+# paths of the patched files.
 ECO_BUILD := $(BUILD)/eco1
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/ahb_read_register.patch eco/status_lag_bench.patch
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 $(ECO_BUILD)/design.json: design.json $(RTL_FILES) $(RTL_HEADERS) $(wildcard tb/*.sv) $(ECO_PATCHES)
@@ -393,16 +393,101 @@ $(G117)/final/$(DESIGN).gds: $(G117)/final/$(DESIGN).odb
 
 g117: $(G117)/final/$(DESIGN).gds $(G117)/final/slices.rpt
 
+# RELEASES 1.1.1 AND 1.2.2, THE STATUS SYNCHRONIZERS
+# Both grades take the patches of the status synchronizers on top of their
+# own sources, and each is an ECO on its released database: release 1.1's
+# for 106 MHz under $(ECO2) and the grade's for 117 MHz under $(G117_ECO2).
+# flow/status_sync_eco.py moves the synchronizers' reset pins onto a tie cell.
+STATUS_PATCHES := eco/status_sync_reset.patch eco/status_sync_bench.patch
+ECO2 := $(BUILD)/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_RTL_FILES := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+ECO2_INPUTS := flow/status_sync_eco.py flow/held_shapes.py $(SETTINGS)
+
+$(ECO2)/design.json: design.json $(RTL_FILES) $(RTL_HEADERS) $(wildcard tb/*.sv) $(ECO_PATCHES) $(STATUS_PATCHES)
+	@rm -rf $(ECO2_SRC) $@
+	@mkdir -p $(ECO2_SRC)
+	cp -r rtl tb design.json $(ECO2_SRC)/
+	for patch in $(ECO_PATCHES) $(STATUS_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$patch; done
+	sed -e 's#"rtl/#"$(ECO2_SRC)/rtl/#' -e 's#"rtl"#"$(ECO2_SRC)/rtl"#' -e 's#"tb/#"$(ECO2_SRC)/tb/#' \
+	    $(ECO2_SRC)/design.json > $@
+
+eco2-design: $(ECO2)/design.json
+
+$(ECO2)/synth/inputs.sha: $(ECO2)/design.json FORCE
+	$(call digest,$(ECO2)/design.json $(ECO2_RTL_FILES) $(ECO2_SRC)/rtl/*.svh flow/synth.tcl flow/abc.script $(SETTINGS))
+
+$(ECO2)/synth/$(DESIGN).v: $(ECO2)/synth/inputs.sha
+	$(call timed,synth,STAGE_DIR=$(@D) RTL_FILES="$(ECO2_RTL_FILES)" RTL_INCLUDE=$(ECO2_SRC)/rtl $(YOSYS) -c flow/synth.tcl)
+
+$(ECO2)/route/inputs.sha: $(ECO_BUILD)/final/$(DESIGN).odb $(ECO2)/synth/$(DESIGN).v FORCE
+	$(call digest,$(ECO_BUILD)/final/inputs.sha $(ECO2)/synth/inputs.sha $(ECO2_INPUTS))
+
+$(ECO2)/route/$(DESIGN).odb: $(ECO2)/route/inputs.sha
+	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(ECO_BUILD)/final/$(DESIGN).odb NETLIST=$(ECO2)/synth/$(DESIGN).v \
+	    KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(OPENROAD_PYTHON) flow/status_sync_eco.py)
+
+$(ECO2)/final/inputs.sha: $(ECO2)/route/slices.rpt FORCE
+	$(call digest,$(ECO2)/route/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(SDC) $(SETTINGS))
+
+$(ECO2)/final/$(DESIGN).odb: $(ECO2)/final/inputs.sha
+	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(ECO2)/route/$(DESIGN).odb $(OPENROAD) flow/final.tcl)
+
+$(ECO2)/final/$(DESIGN).gds: $(ECO2)/final/$(DESIGN).odb
+	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(ECO2)/final/$(DESIGN).def $@)
+
+eco2: $(ECO2)/final/$(DESIGN).gds $(ECO2)/final/slices.rpt
+
+# The grade's copy takes its bench clock patch last, as the grade does.
+G117_ECO2 := $(BUILD)/g117-eco2
+G117_ECO2_SRC := $(G117_ECO2)/src
+G117_ECO2_RTL_FILES := $(addprefix $(G117_ECO2_SRC)/,$(RTL_FILES))
+G117_ECO2_PATCHES := $(ECO_PATCHES) $(STATUS_PATCHES) $(sort $(wildcard g117/*.patch))
+
+$(G117_ECO2)/design.json: design.json $(RTL_FILES) $(RTL_HEADERS) $(wildcard tb/*.sv) $(G117_ECO2_PATCHES) $(G117_SETTINGS) g117/design.py
+	@rm -rf $(G117_ECO2_SRC) $@
+	@mkdir -p $(G117_ECO2_SRC)
+	cp -r rtl tb design.json $(G117_ECO2_SRC)/
+	for patch in $(G117_ECO2_PATCHES); do patch -s -p1 -d $(G117_ECO2_SRC) < $$patch; done
+	$(PYTHON) g117/design.py $(G117_ECO2_SRC) $(G117_PERIOD) > $@
+
+g117-eco2-design: $(G117_ECO2)/design.json
+
+$(G117_ECO2)/synth/inputs.sha: $(G117_ECO2)/design.json FORCE
+	$(call digest,$(G117_ECO2)/design.json $(G117_ECO2_RTL_FILES) $(G117_ECO2_SRC)/rtl/*.svh flow/synth.tcl flow/abc.script $(G117_INPUTS))
+
+$(G117_ECO2)/synth/$(DESIGN).v: $(G117_ECO2)/synth/inputs.sha
+	$(call timed,synth,STAGE_DIR=$(@D) RTL_FILES="$(G117_ECO2_RTL_FILES)" RTL_INCLUDE=$(G117_ECO2_SRC)/rtl \
+	    STAGE_SCRIPT=flow/synth.tcl $(YOSYS) -c g117/stage.tcl)
+
+$(G117_ECO2)/route/inputs.sha: $(G117)/final/$(DESIGN).odb $(G117_ECO2)/synth/$(DESIGN).v FORCE
+	$(call digest,$(G117)/final/inputs.sha $(G117_ECO2)/synth/inputs.sha $(ECO2_INPUTS) $(G117_INPUTS))
+
+$(G117_ECO2)/route/$(DESIGN).odb: $(G117_ECO2)/route/inputs.sha
+	$(call timed,eco,STAGE_DIR=$(@D) INPUT_DB=$(G117)/final/$(DESIGN).odb NETLIST=$(G117_ECO2)/synth/$(DESIGN).v \
+	    GRADE_SETTINGS=$(G117_SETTINGS) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(OPENROAD_PYTHON) flow/status_sync_eco.py)
+
+$(G117_ECO2)/final/inputs.sha: $(G117_ECO2)/route/slices.rpt FORCE
+	$(call digest,$(G117_ECO2)/route/inputs.sha flow/final.tcl flow/rc.tcl flow/stream.py flow/constraints.tcl flow/report.tcl $(G117_INPUTS))
+
+$(G117_ECO2)/final/$(DESIGN).odb: $(G117_ECO2)/final/inputs.sha
+	$(call timed,final,STAGE_DIR=$(@D) INPUT_DB=$(G117_ECO2)/route/$(DESIGN).odb STAGE_SCRIPT=flow/final.tcl $(G117_STAGE))
+
+$(G117_ECO2)/final/$(DESIGN).gds: $(G117_ECO2)/final/$(DESIGN).odb
+	$(call timed,stream,$(KLAYOUT_PYTHON) flow/stream.py $(G117_ECO2)/final/$(DESIGN).def $@)
+
+g117-eco2: $(G117_ECO2)/final/$(DESIGN).gds $(G117_ECO2)/final/slices.rpt
+
 # HAND-OFF VIEWS
-# The views of the latest release, 1.2.1, are written under $(BUILD)/views from
+# The views of the latest release, 1.2.2, are written under $(BUILD)/views from
 # the grade's final database, tested there as a chip would use them, and only
 # then copied into views/, where they are committed. A whole sign-off run of
 # the grade compares the two ([[rebuilt]]).
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_BUILD := $(BUILD)/views
-VIEW_FINAL := $(G117)/final
-VIEW_DESIGN := $(G117)/design.json
+VIEW_FINAL := $(G117_ECO2)/final
+VIEW_DESIGN := $(G117_ECO2)/design.json
 VIEW_FILES := $(DESIGN).lef $(DESIGN).gds.gz $(DESIGN).v.gz $(DESIGN)_power.v.gz \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef.gz) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).sdc)
@@ -452,9 +537,10 @@ check-views: $(VIEW_FINAL)/$(DESIGN).odb
 	$(CHECK_VIEWS) views
 
 # SIGN-OFF
-# Release 1.0 is signed off on final-8, release 1.1 on the ECO's database and
-# release 1.2 on the grade's, each with the project's own checks. Every check
-# runs, and the target fails if any of them failed.
+# Release 1.0 is signed off on final-8, release 1.1 on its ECO's database,
+# release 1.2.1 on the grade's, and releases 1.1.1 and 1.2.2 on the status
+# synchronizer ECOs of the two, each with the project's own checks. Every
+# check runs, and the target fails if any of them failed.
 define own_checks
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(1)/$(DESIGN).odb || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_slices.py $(1)/$(DESIGN).odb || status=1; \
@@ -464,13 +550,12 @@ define own_checks
 endef
 
 # Each level is a target of its own. make signoff runs two lanes side by
-# side, release 1.0, its ECO and their sign-offs on RELEASE_THREADS, and the
-# grade and its views on GRADE_THREADS, which together fill the machine's 15
-# cores. The grade's sign-off compares its ports and outline with the ECO's
-# database ([frozen]), so it starts once the release lane has ended, on the
-# cores of both lanes; only then does one make build the ECO's database if the
-# release lane left it unbuilt. The thread count leaves the databases
-# unchanged.
+# side, release 1.0 and the 106 MHz ECOs with their sign-offs on
+# RELEASE_THREADS, and the grade, its ECO and the views on GRADE_THREADS,
+# which together fill the machine's 15 cores. Release 1.2.1's sign-off
+# compares its ports and outline with release 1.1's database ([frozen]), so
+# the grade's two sign-offs start once the release lane has ended, on the
+# cores of both lanes. The thread count leaves the databases unchanged.
 RELEASE_THREADS ?= 7
 GRADE_THREADS ?= 8
 SIGNOFF_JOBS ?= 8
@@ -482,6 +567,7 @@ signoff:
 	wait $$release || status=1; \
 	if (( grade == 0 )); then \
 	    THREADS=$(GRADE_THREADS) $(MAKE) signoff-117 SIGNOFF_JOBS=$$(( $(RELEASE_THREADS) + $(GRADE_THREADS) )) || status=1; \
+	    THREADS=$(GRADE_THREADS) $(MAKE) signoff-117-eco2 SIGNOFF_JOBS=$$(( $(RELEASE_THREADS) + $(GRADE_THREADS) )) || status=1; \
 	else status=1; fi; \
 	exit $$status
 
@@ -489,6 +575,7 @@ signoff-release:
 	status=0; \
 	$(MAKE) signoff-acq || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 signoff-acq: $(BUILD)/final/$(DESIGN).gds
@@ -503,12 +590,25 @@ signoff-eco1: $(ECO_BUILD)/final/$(DESIGN).gds
 	$(call own_checks,$(ECO_BUILD)/final,$(ECO_BUILD)/synth/$(DESIGN).v,$(ECO_BUILD)/checks,$(ECO_BUILD)/design.json,$(SDC)) \
 	exit $$status
 
-g117-views: $(G117)/final/$(DESIGN).gds $(G117)/final/slices.rpt $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+signoff-eco2: $(ECO2)/final/$(DESIGN).gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)-eco2.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-eco2 || status=1; \
+	$(call own_checks,$(ECO2)/final,$(ECO2)/synth/$(DESIGN).v,$(ECO2)/checks,$(ECO2)/design.json,$(SDC)) \
+	exit $$status
 
-signoff-117: $(G117)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(ECO_BUILD)/final/$(DESIGN).odb
+g117-views: $(G117)/final/$(DESIGN).gds $(G117)/final/slices.rpt $(G117_ECO2)/final/$(DESIGN).gds $(G117_ECO2)/final/slices.rpt \
+	$(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+
+signoff-117: $(G117)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).odb
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN)-117.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-117 || status=1; \
 	$(call own_checks,$(G117)/final,$(G117)/synth/$(DESIGN).v,$(G117)/checks,$(G117)/design.json,$(G117_SDC)) \
+	exit $$status
+
+signoff-117-eco2: $(G117_ECO2)/final/$(DESIGN).gds $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)-117-eco2.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)-117-eco2 || status=1; \
+	$(call own_checks,$(G117_ECO2)/final,$(G117_ECO2)/synth/$(DESIGN).v,$(G117_ECO2)/checks,$(G117_ECO2)/design.json,$(G117_SDC)) \
 	$(CHECK_VIEWS) $(VIEW_BUILD) || status=1; \
 	exit $$status
 
@@ -520,19 +620,22 @@ early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/place/$(DESIGN).odb
 
 # The bench check of the peak clock enables reads inside dut, which sign-off's
-# bench may not, so it runs here on release 1.1's RTL. A copy with mutant 112
-# must fail it.
-peak-clock-check: $(ECO_BUILD)/design.json
-	PEAK_CLOCK_WORK=$(BUILD)/peak_clock PEAK_CLOCK_DESIGN=$(ECO_BUILD)/design.json scripts/peak_clock.sh
+# bench may not, so it runs here on release 1.1.1's RTL. A copy with mutant
+# 112 must fail it.
+peak-clock-check: $(ECO2)/design.json
+	PEAK_CLOCK_WORK=$(BUILD)/peak_clock PEAK_CLOCK_DESIGN=$(ECO2)/design.json scripts/peak_clock.sh
 
 # CONTINUOUS INTEGRATION
-# The grade's RTL is release 1.1's, so its coverage and mutants are those of
-# acq-eco1. Its bench runs at the grade's period.
-ci: model-test eco-design g117-design
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j 8 -D build=$(BUILD) --only lock,design,bench,coverage,mutants
+# Coverage and mutants run on the RTL of the shipped grades, release 1.1.1's,
+# which the 117 MHz grade shares. The released levels before it run their
+# bench, and the 117 MHz grades run it at their own period.
+ci: model-test eco-design eco2-design g117-design g117-eco2-design
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 -D build=$(BUILD) --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml -j 8 -D build=$(BUILD) --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN)-eco2.toml -j 8 -D build=$(BUILD) --only lock,design,bench,coverage,mutants
 	$(MAKE) peak-clock-check
 	$(SIGNOFF) run signoff/$(DESIGN)-117.toml -j 8 -D build=$(BUILD) --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN)-117-eco2.toml -j 8 -D build=$(BUILD) --only lock,design,bench
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

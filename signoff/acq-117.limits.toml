@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000
+cells = 33000
 
 [timing]
 max_delay_ns = 8.55

@@ -96,25 +96,6 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# HAND-OFF VIEWS
-# make views commits these under views/. A whole run builds them afresh from
-# its own final database first, and each committed one must equal its rebuild.
-[[rebuilt]]
-committed = "views/acq.lef"
-built = "$build/views/acq.lef"
-
-[[rebuilt]]
-committed = "views/acq.*.lib"
-built = "$build/views/acq.*.lib"
-
-[[rebuilt]]
-committed = "views/acq.v.gz"
-built = "$build/views/acq.v.gz"
-
-[[rebuilt]]
-committed = "views/acq_power.v.gz"
-built = "$build/views/acq_power.v.gz"
-
 # DECKS
 # The extra rules run on one core and take hours on this die. The main deck
 # runs in full, as at a release of a block of over 10,000 cells.
