@@ -28,7 +28,7 @@ synchronized inside the block.
      - in
      - 1
      -
-     - Engine clock, 106 MHz (releases 1.0 and 1.1) or 117 MHz (release 1.2)
+     - Engine clock, 106 MHz (releases 1.0, 1.1 and 1.1.1) or 117 MHz (releases 1.2, 1.2.1 and 1.2.2)
    * - ``rst_acq_n``
      - in
      - 1
@@ -115,9 +115,10 @@ The AHB slave has no ``hburst``, ``hprot`` or ``hmastlock`` ports.
 Clocks
 ------
 
-Every time in this note is counted in ``clk_acq`` cycles, and only the
-capture of the snapshot depends on the clock's frequency. Release 1.2 is the
-117 MHz grade of release 1.1, with the same function.
+Times in this note are counted in ``clk_acq`` cycles, except where they
+count ``hclk`` edges, and only the capture of the snapshot depends on the
+clock's frequency. Releases 1.2, 1.2.1 and 1.2.2 are the 117 MHz grade, with
+the function of releases 1.1 and 1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -126,17 +127,19 @@ capture of the snapshot depends on the clock's frequency. Release 1.2 is the
      - ``clk_acq`` period
      - 1 ms snapshot
      - Search of 32 PRNs
-   * - 1.0 and 1.1
+   * - 1.0, 1.1 and 1.1.1
      - 9.43 ns (106 MHz)
      - 106,000 cycles
-     - 106,000 + 32 ``prn_cycles``, 6,175,056 cycles (58.2 ms)
-   * - 1.2
+     - 106,000 + 32 ``prn_cycles``, at most 6,176,560 cycles (58.2 ms)
+   * - 1.2, 1.2.1 and 1.2.2
      - 8.55 ns (117 MHz)
      - 116,960 cycles
-     - 116,960 + 32 ``prn_cycles``, 6,186,016 cycles (52.9 ms)
+     - 116,960 + 32 ``prn_cycles``, at most 6,187,520 cycles (52.9 ms)
 
-``prn_cycles`` is 189,658 in the workload run of the bench. ``clk_acq`` may
-also run slower than its grade. A search of 32 PRNs stays within 80 ms down
+With W = 6 and the half bins on, ``prn_cycles`` is at most 189,705 in a
+search of 8 PRNs or more (plan, section Cycle budget). The bench's workload
+run, a search of 2 PRNs, measured 189,658 (signoff-5). ``clk_acq`` may also
+run slower than its grade. A search of 32 PRNs stays within 80 ms down
 to 76.8 MHz (13.0 ns). ``hclk`` runs at up to 50 MHz in every release.
 
 Sample port
@@ -287,8 +290,9 @@ Registers
 
 The slave answers in zero wait states, with ``hreadyout`` high and ``hresp``
 OKAY on every transfer. Only ``haddr[11:2]`` is decoded. Writes honour
-``hsize`` and the byte lanes of ``haddr[1:0]``. Unmapped addresses read 0 and
-ignore writes. Writes to read-only fields are ignored.
+``hsize`` and the byte lanes of ``haddr[1:0]``. Unmapped addresses and bits
+that the table does not list read 0 and ignore writes. Writes to read-only
+fields are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -321,13 +325,13 @@ ignore writes. Writes to read-only fields are ignored.
      - ``STATUS``
      - ``[0]`` ``ENGINE_READY``
      - RO
-     - 0
+     - 0 after ``rst_acq_n``
      - The engine is out of reset and holds a configuration copy
    * -
      -
      - ``[1]`` ``BUSY``
      - RO
-     - 0
+     - 0 after ``rst_acq_n``
      - A search is in progress
 
 A read takes its word at the end of its address phase, from the registers'
@@ -352,12 +356,14 @@ in the table.
      - on the ``clk_acq`` edge after the one that takes the result marked ``last``, and when ``rst_acq_n`` is asserted
 
 The bits cross to ``hclk`` through two-flop synchronizers, and a read takes
-them from the synchronizer outputs. Counting the rising ``hclk`` edges after a
-bit changes, a read whose data phase ends at the fourth of them or later
-returns the new value, so a change takes up to four ``hclk`` cycles to reach a
-read. Release 1.0 selected the word in the data phase and took three. The
-rule holds while the bit keeps its new value. When a request is taken less
-than one ``hclk`` period after the last result of the search before it,
+them from the synchronizer outputs. ``hresetn`` does not clear the status
+synchronizers, so a read right after its release returns both bits. Counting
+the rising ``hclk`` edges after a bit changes, a read whose data phase ends at
+the fourth of them or later returns the new value, so a change takes up to
+four ``hclk`` cycles to reach a read. Release 1.0 selected the word in the
+data phase and took three. The rule holds while the bit keeps its new
+value. When a request is taken less than one ``hclk`` period after the last
+result of the search before it,
 ``BUSY`` is low for less than one ``hclk`` period, and a read may never show
 the fall.
 
@@ -373,8 +379,19 @@ acknowledge high and drops its request. The ``hclk`` side then drops the
 acknowledge, and the engine raises a new request only after it has seen the
 acknowledge low. The holding register has no reset.
 
-A search uses the copy made at its start. The engine uses the copy only after
-the capture of the snapshot, so the copy never delays capture.
+A search uses the copy made at its start. The engine raises its request on
+the third ``clk_acq`` edge after the edge that takes a well-formed request.
+While the acknowledge of the previous copy is still high (right after a reset
+of ``clk_acq``, or with ``hclk`` far slower than a search), it raises the
+request on the third ``clk_acq`` edge after that acknowledge falls instead. The
+``hclk`` side copies on the third rising ``hclk`` edge after the request
+rises, so a write to ``CONFIG`` whose data phase ends before that edge is in
+the copy, and one whose data phase ends at that edge or later is not. The
+first flop of a synchronizer can miss a change that comes just before an
+edge, so either step may come one edge later.
+
+The engine uses the copy only after the capture of the snapshot, so the copy
+never delays capture.
 
 Resets
 ------
@@ -390,10 +407,16 @@ taken as a copy.
 ``hresetn`` alone returns ``CONFIG`` to its defaults and clears the
 acknowledge. A search in progress goes on with the copy it made at its start.
 If the engine's request is high when ``hresetn`` is released, the ``hclk``
-side copies the default configuration and acknowledges, so a search that was
-waiting for its copy goes on with the defaults. Because ``hresetn`` clears the
-``hclk`` domain directly, a transfer in the first ``hclk`` cycle after its
-release is served normally.
+side copies ``CONFIG`` at the third rising ``hclk`` edge after the release and
+acknowledges, so a search that was waiting for its copy goes on with the
+defaults, or with a ``CONFIG`` write whose address phase was in the first
+``hclk`` cycle after the release. Because ``hresetn`` acts on the ``hclk``
+registers directly, not through a synchronizer, a transfer in the first
+``hclk`` cycle after its release is served normally.
+
+The two status synchronizers have no reset, so after power-up ``STATUS`` is
+unknown until ``hclk`` has run two rising edges while ``rst_acq_n`` is
+asserted. The chip must start ``hclk`` before it releases ``rst_acq_n``.
 
 No port accepts a transfer while the logic behind it is in reset.
 

@@ -38,15 +38,15 @@ is scheduled in slots. With the full window (W = 6, half bins on) a PRN takes
    * - 2 to 7
      - integer hypothesis
      - integer hypothesis
-     - 13,400 each
+     - 13,399 to 13,403 each
    * - 8
      - last integer hypothesis
      - load of the rotated snapshot during lane 0's multiply pass, forward transform, copy to the spectrum banks
-     - 14,430
+     - 14,435 to 14,439
    * - 9 to 14
      - half-kHz hypothesis
      - half-kHz hypothesis
-     - 13,400 each
+     - 13,399 to 13,403 each
 
 Slot 9 starts only when the copy of slot 8 has ended, because its first reads
 can hit any spectrum address.
@@ -56,8 +56,14 @@ Cycle budget
 
 A transform has 11 radix-2 stages of 1,024 butterflies. Each stage waits for
 the last write-back of the one before, which the butterfly loop bounds at 8
-cycles (7 in this design), so a transform takes 11 x (1,024 + 8) = 11,352
-cycles at most. A load or a multiply pass takes 2,048 cycles and a copy 1,024.
+cycles (7 in this design), so a transform takes 11 x (1,024 + 7) = 11,341
+cycles. A multiply pass takes 2,058 cycles with its pipeline, and the load
+phase of a slot in which a lane loads the snapshot (slots 1 and 8) takes 2,062.
+
+A slot ends when both lanes' peak units have reported. A peak unit's merge
+takes up to 4 cycles more when the largest entries lie within 2 phases of the
+best, so the length of a slot with hypotheses depends on the data. The figures
+below are for W = 6 with the half bins on and ``cm_res_ready`` held high.
 
 .. list-table::
    :header-rows: 1
@@ -66,23 +72,32 @@ cycles at most. A load or a multiply pass takes 2,048 cycles and a copy 1,024.
      - Cycles
    * - capture, 2,048 samples at 106 / 2.048 cycles each
      - 106,000
-   * - hypothesis slot, 2,048 + 11,352
-     - 13,400
-   * - slots 1 and 8, 2,048 + 11,352 + 1,024
-     - 14,424
-   * - one PRN, 2 x 14,424 + 12 x 13,400
-     - 189,648
-   * - 32 PRNs and capture
-     - 6,174,736 (58.2 ms)
-   * - requirement, 80 ms
+   * - hypothesis slot, 2,058 + 11,341, and up to 4 for the merge
+     - 13,399 to 13,403
+   * - slot 1, loads, forward transforms and copies
+     - 14,430
+   * - slot 8, 2,062 + 11,341 + 1,032 for the copy, and up to 4 for the merge
+     - 14,435 to 14,439
+   * - one PRN, 14,430 + 12 x 13,403 + 14,439
+     - at most 189,705
+   * - 32 PRNs and capture, 106,000 + 32 x 189,705
+     - at most 6,176,560 (58.2 ms)
+   * - the specification's limit, 80 ms
      - 8,480,000
 
-A pair of hypotheses takes one 13,400-cycle slot, inside the 15,000 of the
-requirement. The bench's workload run measures the figures ``capture_cycles``,
+A search adds 7 cycles to the slots of its PRNs, 6 from the last sample of the
+snapshot to the start of slot 1 and 1 from the end of the last slot to the last
+result. Each lane's result follows its own merge, so the first results of two
+consecutive hypothesis slots lie up to 13,403 + 4 = 13,407 cycles apart, inside
+the specification's 15,000 for a pair.
+
+The bench's workload run measures the figures ``capture_cycles``,
 ``prn_cycles`` (cycles from the end of capture to the last result, divided by
 the PRN count, with ``cm_res_ready`` held high) and ``pair_cycles`` (the cycles
-between the results of two consecutive hypothesis slots). The specification's
-goal is 106,000 + 32 ``prn_cycles`` at most 8,480,000.
+between the first results of two consecutive hypothesis slots). The design
+holds ``pair_cycles`` to at most 13,407, and ``prn_cycles`` to at most 189,705
+in a search of 8 PRNs or more (189,708 in the workload's search of 2 PRNs).
+The specification's goal is 106,000 + 32 ``prn_cycles`` at most 8,480,000.
 
 Arithmetic
 ----------
@@ -284,9 +299,9 @@ Clocks, resets and test
 In mode ``shift`` both clocks run at 40 ns (25 MHz). ``rst_acq_n`` is asserted
 asynchronously and released through ``acq_reset_sync``, which passes the pin
 straight through while ``test_mode`` is 1 so that scan shift never resets the
-domain. ``hresetn`` clears the ``hclk`` domain directly and is timed as an
-``hclk`` input with the AHB budget. The configuration copy and the status bits
-cross through ``acq_sync``.
+domain. ``hresetn`` clears the ``hclk`` domain directly, except the two status
+synchronizers, and is timed as an ``hclk`` input with the AHB budget. The
+configuration copy and the status bits cross through ``acq_sync``.
 
 Clock gates (``acq_clock_gate``, sg13g2_slgcp_1) stop each lane, the capture
 unit, the code generator and the peak units while they are idle. ``scan_en``
@@ -363,18 +378,42 @@ run, and the outline is fixed at RTL freeze.
 Cell count
 ~~~~~~~~~~
 
-The plan expected about 33,000 cells as placed. Synthesis of the two-lane RTL
-gives 29,304 logic cells, 4,620 flops and 6 clock gates, and run place-2 holds
-43,234 cells after placement, with 4,044 buffers, 4,044 inverters and 1,216 tie
-cells, before the clock tree and hold repair. The two peak units alone take
-about 9,100 cells and the twiddle table about 2,200. The count is about 30%
-over the plan with no unit missing or duplicated, so we keep two lanes and take
-about 45,000 cells as placed, hold cells included, as the planned size. The
-specification's limits set 66,000 cells as the planned size for the
-synthesis size check, so that check is not at risk.
+The planned size is the specification's, about 33,000 cells and eight SRAMs
+as placed. Trial synthesis of the two-lane RTL held about 33,900 cells (29,304
+logic cells, 4,620 flops and 6 clock gates, run place-2), so we kept two
+lanes. Placement then added buffers, inverters and 1,216 tie cells (place-2:
+43,234 cells before the clock tree), and the clock tree, hold repair and
+antenna repair add more. The layouts therefore miss the size:
 
-The routed layout final-8 holds 46,687 standard cells without fill, 4% over
-the planned 45,000, in 747,070 um2 (57.3% of the core with the macros):
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Database
+     - Cells as placed, without fill
+     - Against about 33,000
+   * - 1.1, 106 MHz
+     - eco1-e (signoff-7)
+     - 46,772
+     - missed, 42% over
+   * - 1.1.1, 106 MHz
+     - eco2-1 (signoff-16)
+     - 46,773
+     - missed, 42% over
+   * - 1.2.1, 117 MHz
+     - g117-6, counted in its netlist view (views-10)
+     - 47,650
+     - missed, 44% over
+   * - 1.2.2, 117 MHz
+     - g117-eco2-1 (signoff-18)
+     - 47,651
+     - missed, 44% over
+
+Sign-off's size check counts synthesized cells and allows 1.5 times the
+specification's 33,000, which is 49,500.
+
+The routed layout final-8 of release 1.0 holds 46,687 standard cells without
+fill in 747,070 um2 (57.3% of the core with the macros):
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +446,11 @@ the planned 45,000, in 747,070 um2 (57.3% of the core with the macros):
      - 820
      - 4,463
 
-The count over the plan lies mostly in the buffers and the hold delay cells.
-The tree stage adds 2,292 buffers and 1,527 delay cells (run cts-7, against
-place-7), for the clock tree with a leaf for at most eight flops under the
-kit's fanout limit, for the repair to 0.4 ns of setup after it and for hold.
+The cells that the flow adds after synthesis are mostly buffers and hold
+delay cells. The tree stage adds 2,292 buffers and 1,527 delay cells (run
+cts-7, against place-7), for the clock tree with a leaf for at most eight
+flops under the kit's fanout limit, for the repair to 0.4 ns of setup after it
+and for hold.
 final-4 held 50,369 cells before the twiddle table was folded.
 
 .. list-table::
