@@ -7,8 +7,9 @@ timing and area budgets. The table keeps each fault that could be shown, the
 fix that went into the plan, and the test or run that covers it. Rows R1 to R10
 come from the first review of the plan, rows R11 to R13 from a second reading of
 the plan and the requirements, rows E1 to E3 from the review of the plan of
-release 1.1, the ECO that reads AHB data from a register, and rows G1 to G5
-from the review of the plan of release 1.2, the 117 MHz grade. The status
+release 1.1, the ECO that reads AHB data from a register, rows G1 to G5
+from the review of the plan of release 1.2, the 117 MHz grade, and row S1
+from a case worked through release 1.1's RTL after its release. The status
 column says what has run so far.
 
 .. list-table::
@@ -44,8 +45,9 @@ column says what has run so far.
      - Behind a reset synchronizer, the first AHB transfer after ``hresetn``
        is dropped.
      - high
-     - ``hresetn`` clears the ``hclk`` domain directly and is timed as an
-       ``hclk`` input with the AHB budget.
+     - ``hresetn`` clears the ``hclk`` domain directly, except the two
+       status synchronizers, and is timed as an ``hclk`` input with the AHB
+       budget.
      - bench run ``test=bus_reset``, gate simulation of the same run
      - passes on the RTL and, in the gatesim check of signoff-5, on the synthesized and final netlists
    * - R4
@@ -235,3 +237,14 @@ column says what has run so far.
      - a search of the grade's flow and checks for 9.43 and 9430, and the
        goal in acq-117's whole run
      - no 9.43, 9430 or 4.715 in ``g117/`` or ``build/g117/design.json`` but a line the grade's bench patch removes; the goal passes in signoff-9 and signoff-14 with 6,186,016 cycles
+   * - S1
+     - With the engine ready and busy, ``hresetn`` alone held for 1 to 4
+       ``hclk`` cycles clears the status synchronizers, so the first two
+       reads of ``STATUS`` after the release return 0 (release 1.1's RTL).
+     - medium
+     - ``hresetn`` no longer resets ``u_sync_ready`` and ``u_sync_busy``,
+       whose inputs only ``rst_acq_n`` resets. The request synchronizer keeps
+       its reset. Releases 1.1.1 and 1.2.2 carry the change as ECOs.
+     - bench run ``test=bus_reset``, four back-to-back reads of ``STATUS``
+       from the first ``hclk`` cycle after each release
+     - fails on release 1.1's RTL in the first two reads after each release (status-old); passes on releases 1.1.1 and 1.2.2 in their bench checks (signoff-16, signoff-18)

@@ -2,28 +2,39 @@ Fagersta-ACQ hand-off
 =====================
 
 Fagersta-ACQ is one flat IHP SG13G2 macro with eight SRAMs, clocked at
-117 MHz on ``clk_acq`` and 50 MHz on ``hclk`` in release 1.2.1. The chip places it as a hard
+117 MHz on ``clk_acq`` and 50 MHz on ``hclk`` in release 1.2.2. The chip places it as a hard
 block and builds on the views in ``views/``: the LEF abstract, a Liberty model
 at the slow and the fast corner, the final netlist with and without supply
 pins, the SPEF of each corner, the SDC of each mode and the GDS.
 ``views/README.rst`` says how each is made. This note is for the engineer who
 places the macro on the chip.
 
-The views are those of release 1.2.1, the 117 MHz grade of release 1.1 (run
-record Release 1.2.1). Every figure here comes from the grade's final database
-g117-6, through its views (tested in run views-10), its whole sign-off run signoff-14
-or the project's own checks, unless a row names an earlier release.
+The views are those of release 1.2.2, the 117 MHz grade with the status
+synchronizer ECO (run record Release 1.2.2). Every figure here comes from its
+final database g117-eco2-1, through its views (tested in run views-11), its
+whole sign-off run signoff-18 or the project's own checks (own-g117-eco2),
+unless a row names an earlier release.
 
-Release 1.2.1, like release 1.2, matches release 1.1 in its function, pins and footprint only. It
+A chip that used release 1.2.1 takes the new netlist, Liberty models and
+SPEF. Release 1.2.2 keeps every cell and wire of release 1.2.1 but one added
+tie cell and two nets routed again. The reset pins of the two status synchronizers
+are tied high, so a read of ``STATUS`` right after ``hresetn`` returns both
+bits. The LEF, the SDC and the scan chains are unchanged. The ``hclk``
+insertion is up to 2 ps later, and the AHB port figures move by up to 2 ps.
+The chip must now start ``hclk`` before it releases ``rst_acq_n``, because
+the two synchronizers have no reset (interface note, section Resets).
+
+Release 1.2.2, like releases 1.2 and 1.2.1, matches release 1.1.1 in its function, pins and footprint only. It
 is a new implementation, with its own placement, clock tree, scan chains and
-routing, so a chip that used release 1.1 must redo the following:
+routing, so a chip that used the 106 MHz grade (release 1.1, views-5) must
+redo the following:
 
 .. list-table::
    :header-rows: 1
 
    * - What the chip redoes
      - Release 1.1
-     - Release 1.2.1
+     - Release 1.2.2
    * - balance its ``clk_acq`` tree against the block's insertion at slow (views)
      - 2.285 to 3.314 ns
      - 2.705 to 3.745 ns
@@ -38,7 +49,7 @@ routing, so a chip that used release 1.1 must redo the following:
      - ``hclk`` has the highest metal to gate ratio, 146.4
    * - time the block from the new views (Liberty, netlist, SPEF)
      - views-5
-     - views-10
+     - views-11
 
 Outline and pins
 ----------------
@@ -116,15 +127,15 @@ its registers, which sign-off measures.
      - 1.128 to 1.590 ns
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.318 to 0.348 ns
+     - 0.319 to 0.350 ns
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.138 to 0.150 ns
+     - 0.138 to 0.151 ns
 
-The insertion is that of the views of release 1.2.1 (views-10), nominal and from
+The insertion is that of the views of release 1.2.2 (views-11), nominal and from
 a sharp edge at the clock pin. The mean arrival of ``clk_acq`` at the
 registers, which sign-off measures, is 3.215 ns at slow and 1.320 ns at fast, and that of ``hclk``
-0.471 ns and 0.184 ns (signoff-14). It is later than the insertion of the view, because
+0.473 ns and 0.184 ns (signoff-18). It is later than the insertion of the view, because
 sign-off derates the tree and counts from the sg13g2_buf_4 that the block's
 SDC puts on every input, the clocks included. The grade's tree is built of
 sg13g2_buf_8 and sg13g2_buf_4 where release 1.1's was built of
@@ -178,7 +189,7 @@ block's timing by sg13g2_buf_4 and loaded with 20 fF. The chip's drivers must
 be at least that strong and its loads no larger.
 
 Seen from the chip, at the macro's pins and against the clock at the macro's
-clock pin, the views of release 1.2.1 (views-10) give these worst figures. The
+clock pin, the views of release 1.2.2 (views-11) give these worst figures. The
 input figures include the block's OCV. A negative setup time is caused by the
 clock insertion.
 
@@ -212,14 +223,14 @@ clock insertion.
      - 1.508 to 1.780 ns
    * - AHB-Lite
      - slow
-     - 3.905 ns
-     - -0.211 ns
-     - 0.828 to 1.153 ns
+     - 3.904 ns
+     - -0.209 ns
+     - 0.830 to 1.154 ns
    * - AHB-Lite
      - fast
-     - 1.358 ns
-     - -0.078 ns
-     - 0.349 to 0.456 ns
+     - 1.357 ns
+     - -0.077 ns
+     - 0.350 to 0.456 ns
 
 Using the timing views
 ----------------------
@@ -241,7 +252,7 @@ models are nominal, with one exception:
 * Every output leaves from a register, ``hrdata`` included since release 1.1,
   so the single delay of each arc serves setup and hold alike.
 
-In views-10 (``scripts/check_views.py`` on the grade's database, with the
+In views-11 (``scripts/check_views.py`` on release 1.2.2's database, with the
 clocks at 8.55 ns and 20 ns) the 172 output checks agreed with flat timing
 within 0.9 ps nominal and 1.0 ps derated, and the 109 input checks with
 derated flat timing within 0.1 ps, at both corners. In release 1.0 (views-4)
@@ -256,7 +267,7 @@ reaches, the diffusion area of an output's driver, and the partial metal and
 cut area of the block's own wiring of the pin's net on each layer, which the
 kit's cumulative area rules use. ``scripts/check_views.py`` traces those
 areas again in the GDS and found all 213 pins equal to the database's
-(views-10). The largest ratio of metal to gate area inside the block is that of
+(views-11). The largest ratio of metal to gate area inside the block is that of
 ``hclk``, 146.4 (56.0 in release 1.1).
 
 The SDC of each mode (``acq.func.sdc``, ``acq.shift.sdc``) is the block's own,
@@ -304,8 +315,8 @@ running north-south at a pitch of 75.6 um per net. The block has no pin on
 TopMetal2 and no shape there. The chip grid that the block assumes, the
 crossings through which it is fed and its static drop with that feed are given
 in the interface note, section Supply. With that feed the worst static drop
-is 0.059% (0.704 mV) at 61.39 mW on the workload at 8.55 ns (signoff-14), against 3% per
-rail. Release 1.1 drew 68.9 mW at 9.43 ns (signoff-7). The chip's own drop from its pads to
+is 0.059% (0.704 mV) at 61.39 mW on the workload at 8.55 ns (signoff-18), against 3% per
+rail. Release 1.1.1 draws 68.9 mW at 9.43 ns (signoff-16). The chip's own drop from its pads to
 the crossings adds to the block's and must fit in the chip's share of the
 3%.
 
@@ -355,14 +366,14 @@ every flop and opens every clock gate. Capture (``scan_en`` 0 with
 ``test_mode`` 1) is not timed. All 4,807 flops are on a chain and every chain
 shifted intact in simulation (``scripts/scan_shift.py`` on the grade's
 database). In mode shift the worst setup slack is +7.433 ns and the worst
-hold slack +0.072 ns (signoff-14).
+hold slack +0.072 ns (signoff-18).
 
-The chains of release 1.2.1 have the lengths of release 1.1's, but the flops
-were stitched by location after the grade's new placement, so their order
-differs in every chain. Release 1.2.1 keeps release 1.2's placement and the
-stages that stitch the chains, but its repair stage buffers nets again, so
-the chip's scan patterns for all eight chains must be generated from the
-netlist of release 1.2.1. In mode func the scan ports are
+The chains of the 117 MHz grade have the lengths of release 1.1's, but the
+flops were stitched by location after the grade's own placement, so their
+order differs in every chain. Release 1.2.2 keeps release 1.2.1's chains
+flop for flop, and ties the reset pins of four flops of chain 7 high, so the
+chip's scan patterns must be generated from the netlist of release 1.2.2.
+In mode func the scan ports are
 constant or unread, and the block's SDC gives them half a period.
 
 SRAM pins
@@ -399,13 +410,11 @@ nets.
 Known limits and open items
 ---------------------------
 
-Release 1.2.1 is signed off: its whole sign-off run signoff-14 on
-``signoff/acq-117.toml`` ends SIGNOFF PASS with 31 checks in both modes, the
-release run signoff-15 passes too, and ``signoff/pending`` holds no row. The two faults of release 1.2, a TopMetal1
-spacing fault and 2.603 ns of slew at one register, are gone (run record
-Release 1.2.1). The configurations of releases 1.0 and 1.1 still pass, on
-the databases that rebuild-5 built again, bit for bit, from an empty
-folder in one ``make signoff``, which signed off all three levels. The limits below remain for the chip, each with
+Release 1.2.2 is signed off: its whole sign-off run signoff-18 on
+``signoff/acq-117-eco2.toml`` ends SIGNOFF PASS with 31 checks in both modes,
+the release run signoff-19 passes too, and ``signoff/pending`` holds no row.
+Release 1.1.1, the 106 MHz grade, is signed off by signoff-16 and signoff-17
+on ``signoff/acq-eco2.toml``. The limits below remain for the chip, each with
 the run that shows it.
 
 .. list-table::
@@ -416,24 +425,27 @@ the run that shows it.
      - Run
    * - worst setup inside the block, slow (``cm_res_ready`` to ``cm_res_data[0]``)
      - +0.120 ns
-     - signoff-14
+     - signoff-18
    * - worst hold inside the block, fast (``u_capture.term_qc_q[7]`` to ``u_capture.term_qc_q[8]``)
      - +0.072 ns
-     - signoff-14
+     - signoff-18
    * - a status change reaches a read one ``hclk`` cycle later than in release 1.0, counted from the ``clk_acq`` edge at which the bit changes (interface note, Registers)
      - up to 4 cycles, and 5 from the edge that takes a request or the last result
      - bench run ``test=status_lag`` in eco-rtl-5 and g117-rtl-1
    * - the input checks of the Liberty views carry the block's OCV, so without derates they read pessimistic
      - up to 228.2 ps (slow) and 95.6 ps (fast)
-     - views-10
-   * - every chain was stitched again, so all patterns must be generated again
+     - views-11
+   * - the chains of the 117 MHz grade differ from release 1.1's, and the netlist from release 1.2.1's, so all patterns must be generated again
      - 681, 6 x 682 and 34 flops
-     - ``scripts/scan_shift.py`` on the grade's database
+     - ``scripts/scan_shift.py`` on release 1.2.2's database (own-g117-eco2)
+   * - the two status synchronizers have no reset, so ``hclk`` must run two rising edges while ``rst_acq_n`` is asserted after power-up
+     - two ``hclk`` edges
+     - four-state bench on the changed RTL and netlist (own-g117-eco2)
 
 The hold margin inside the block is small. A chip that times the block flat
 with other parasitics or derates must keep it in view.
 
-The project's own checks pass on the grade's database (run own-g117-6).
+The project's own checks pass on release 1.2.2's database (run own-g117-eco2).
 ``scripts/clock_report.py`` puts every SRAM clock pin within 116 ps of its pin
 registers at slow and 51 ps at fast, with the capture registers at the 2P
 macros' outputs 45 to 67 ps after the pins at slow.

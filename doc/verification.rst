@@ -30,7 +30,7 @@ Bench runs
    * - ``test=engine_reset``
      - ``rst_acq_n`` alone during capture, the first transforms, mid-search and with the last result waiting, after odd and even numbers of ``CONFIG`` writes; a request in the first cycle ``cm_req_ready`` allows (R2)
    * - ``test=bus_reset``
-     - ``hresetn`` alone mid-search, a transfer in the first cycle after its release (R3), a search that waits over a bus reset and takes the defaults (R11)
+     - ``hresetn`` alone mid-search, a transfer in the first cycle after its release (R3), a search that waits over a bus reset and takes the defaults (R11), and from release 1.1.1 on four back-to-back ``STATUS`` reads from the first cycle after ``hresetn`` held 1 to 4 cycles while the engine is ready and busy (S1)
    * - ``test=handshake``
      - back-to-back requests, ready held for two cycles, ready toggling every cycle, long result stalls (R1)
    * - ``test=malformed``
@@ -243,6 +243,42 @@ the lags in the table above and a capture of 116,923 cycles. Its coverage and
 mutants ran in the grade's whole sign-off runs (signoff-9 and signoff-14: 99.82% of lines,
 99.60% of branches, 30 of 30 mutants and 17 of 20 in control, the same three
 survivors).
+
+Releases 1.1.1 and 1.2.2
+------------------------
+
+Releases 1.1.1 and 1.2.2 take ``hresetn`` off the two status synchronizers
+(``eco/status_sync_reset.patch``). Their bench patch,
+``eco/status_sync_bench.patch``, adds a step to ``test=bus_reset`` rather than a
+run of its own, because sign-off's bench check takes at most twelve runs and
+the bench has twelve. The step writes ``CONFIG`` 0x001, takes a search of one
+PRN with W = 1 and offers no sample, so that the search stays in its capture
+with ``STATUS`` at 0x3. For holds of 1, 2, 3 and 4 ``hclk`` cycles it asserts
+``hresetn`` alone, releases it in step with ``hclk`` with a ``STATUS`` read in
+its address phase, reads ``STATUS`` three more times back to back and requires
+0x00000003 from each read. It then offers the samples and requires the search
+to end with every result equal to the model's.
+
+On a copy of release 1.1's RTL with this bench (run status-old,
+``signoff run signoff/acq-eco2.toml --only lock,design,bench`` with
+``status_sync_reset.patch`` reversed), ``test=bus_reset`` fails and every
+other run passes::
+
+    BENCH FAIL cycle 182666: STATUS read 1 after hresetn held 1 hclk cycles: expected 00000003, got 00000000
+    BENCH FAIL cycle 182668: STATUS read 2 after hresetn held 1 hclk cycles: expected 00000003, got 00000000
+    ...
+    BENCH FAIL 8 errors
+
+The grade's copy of the same RTL fails in the same way (status-117-old). With
+the change, all twelve runs pass at 9.43 ns (status-eco2) and at 8.55 ns
+(status-117), and ``test=bus_reset`` ends after 240,592 cycles. The four-state
+bench runs three rising ``hclk`` edges while ``rst_acq_n`` holds the status
+registers cleared, so the synchronizers, which now start unknown, are known
+before it checks the outputs, and ``scripts/four_state.sh`` passes on the
+changed RTL (status-4s). With ``--only coverage,mutants`` (status-cm) the
+bench reaches 99.82% of the lines (2,164 of 2,168) and 99.60% of the branches
+(1,490 of 1,496) and catches 30 of 30 mutants and 17 of 20 in control logic,
+with the survivors 100, 109 and 112 of release 1.1.
 
 Coverage and mutants
 --------------------

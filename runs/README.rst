@@ -544,3 +544,48 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - 722,476
      - `Release 1.2.1 <release-1.2.1.rst>`_
+   * - rebuild-6
+     - ``make eco`` and ``make g117`` from an empty build folder at commit 91fc290; final-8, release 1.1's database and g117-6 again, their netlists equal to the views at tags v1.0, v1.1 and v1.2.1
+     - +0.120
+     - 0.000
+     - +0.072
+     - not reported
+     - 0
+     - 722,476
+     - `Release 1.2.2 <release-1.2.2.rst>`_
+   * - signoff-16
+     - sign-off run of release 1.1.1 on eco2-1, SIGNOFF PASS
+     - +0.812
+     - 0.000
+     - +0.019
+     - not reported
+     - 0
+     - 748,396
+     - `Release 1.1.1 <release-1.1.1.rst>`_
+   * - signoff-17
+     - release run of release 1.1.1 on eco2-1, SIGNOFF PASS, record 20 of 20
+     - +0.812
+     - 0.000
+     - +0.019
+     - not reported
+     - 0
+     - 748,396
+     - `Release 1.1.1 <release-1.1.1.rst>`_
+   * - signoff-18
+     - sign-off run of release 1.2.2 on g117-eco2-1, SIGNOFF PASS
+     - +0.120
+     - 0.000
+     - +0.072
+     - not reported
+     - 0
+     - 722,483
+     - `Release 1.2.2 <release-1.2.2.rst>`_
+   * - signoff-19
+     - release run of release 1.2.2 on g117-eco2-1, SIGNOFF PASS, record 20 of 20
+     - +0.120
+     - 0.000
+     - +0.072
+     - not reported
+     - 0
+     - 722,483
+     - `Release 1.2.2 <release-1.2.2.rst>`_

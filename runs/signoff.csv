@@ -35,6 +35,24 @@ acq-117,setup_slack_ns,0.120381
 acq-117,synth_cells,46600
 acq-117,timed_endpoints,22521
 acq-117,wire_length_um,2.56692e+06
+acq-117-eco2,bench_capture_cycles,116923
+acq-117-eco2,bench_cycles,496239
+acq-117-eco2,bench_pair_cycles,13399
+acq-117-eco2,bench_prn_cycles,189658
+acq-117-eco2,cell_area_um2,722483
+acq-117-eco2,core_area_um2,4.42118e+06
+acq-117-eco2,die_area_um2,4.51546e+06
+acq-117-eco2,excepted_endpoints,42
+acq-117-eco2,exceptions,8
+acq-117-eco2,hold_slack_ns,0.072387
+acq-117-eco2,max_delays_ns,8.55
+acq-117-eco2,period_ns,8.55
+acq-117-eco2,power_mw,61.3949
+acq-117-eco2,search_cycles,6.18602e+06
+acq-117-eco2,setup_slack_ns,0.120381
+acq-117-eco2,synth_cells,46600
+acq-117-eco2,timed_endpoints,22513
+acq-117-eco2,wire_length_um,2.56692e+06
 acq-eco1,bench_capture_cycles,105972
 acq-eco1,bench_cycles,485288
 acq-eco1,bench_pair_cycles,13399
@@ -53,3 +71,21 @@ acq-eco1,setup_slack_ns,0.811724
 acq-eco1,synth_cells,46600
 acq-eco1,timed_endpoints,22521
 acq-eco1,wire_length_um,2.57236e+06
+acq-eco2,bench_capture_cycles,105972
+acq-eco2,bench_cycles,485288
+acq-eco2,bench_pair_cycles,13399
+acq-eco2,bench_prn_cycles,189658
+acq-eco2,cell_area_um2,748396
+acq-eco2,core_area_um2,4.42118e+06
+acq-eco2,die_area_um2,4.51546e+06
+acq-eco2,excepted_endpoints,42
+acq-eco2,exceptions,8
+acq-eco2,hold_slack_ns,0.019214
+acq-eco2,max_delays_ns,9.43
+acq-eco2,period_ns,9.43
+acq-eco2,power_mw,68.9021
+acq-eco2,search_cycles,6.17506e+06
+acq-eco2,setup_slack_ns,0.811724
+acq-eco2,synth_cells,46600
+acq-eco2,timed_endpoints,22513
+acq-eco2,wire_length_um,2.5723e+06

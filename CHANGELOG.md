@@ -1,13 +1,30 @@
 # Changelog
 
-## Unreleased
+## 1.1.1 and 1.2.2
 
-- Build: `make signoff` builds the grade and its views (`make g117-views`)
-  beside release 1.0 and its ECO, and starts the grade's sign-off once the
-  release lane has ended, since its frozen check reads the ECO's database; it
-  then runs on all 15 threads. No stage's inputs changed. rebuild-5 ran it
-  from an empty folder at commit 0d38425: SIGNOFF PASS for acq, acq-eco1 and
-  acq-117, every database bit for bit (run record Release 1.2.1).
+Both shipped grades with `hresetn` taken off the two status synchronizers, as
+ECOs on their released databases: release 1.1.1 on release 1.1's (106 MHz,
+`signoff/acq-eco2.toml`) and release 1.2.2 on g117-6 (117 MHz,
+`signoff/acq-117-eco2.toml`). Run records Release 1.1.1 and Release 1.2.2.
+
+- RTL: `eco/status_sync_reset.patch`. A read of `STATUS` right after
+  `hresetn` alone now returns both bits, where the first two reads returned 0.
+- Bench: `eco/status_sync_bench.patch` reads `STATUS` four times back to back
+  from the first `hclk` cycle after `hresetn` in `test=bus_reset`.
+- Flow: the ECO stage `flow/status_sync_eco.py` moves the four reset pins
+  onto a new tie cell and routes three nets again.
+- Limits: the specification's size is 33,000 cells again. The README lists
+  the cells as placed against it as a miss.
+- Views: those of release 1.2.2.
+- Build: `make eco2` and `make g117-eco2` build the two ECOs, and `make
+  signoff` signs off all five levels. The grade's sign-offs start once the
+  release lane has ended, since release 1.2.1's frozen check reads release
+  1.1's database (commit 0d38425).
+- CI: coverage, mutants and the peak clock check run on release 1.1.1's RTL,
+  the bench on every level.
+- Docs: the plan's slot lengths and search bounds, and the interface note's
+  configuration copy timing, copy after `hresetn`, unlisted bits and the
+  status synchronizers at power-up.
 
 ## 1.2.1
 
