@@ -589,3 +589,12 @@ standard cell area without the macros (1,784,595 um2) and without fill.
      - 0
      - 722,483
      - `Release 1.2.2 <release-1.2.2.rst>`_
+   * - rebuild-7
+     - fresh clone of the tagged commit ae4c07b, one ``make signoff`` from an empty folder; SIGNOFF PASS acq, acq-eco1, acq-eco2, acq-117 and acq-117-eco2, record 20 of 20 each, every database bit for bit, 102 minutes
+     - +0.120
+     - 0.000
+     - +0.072
+     - not reported
+     - 0
+     - 722,483
+     - `Release 1.1.1 <release-1.1.1.rst>`_

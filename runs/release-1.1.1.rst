@@ -87,6 +87,9 @@ Runs
    * - ci-4
      - ``.ci/run`` on a clean clone of commit 099c91a, empty ``HOME``
      - passed in 553 s
+   * - rebuild-7
+     - ``make signoff`` in a fresh clone of the tagged commit ae4c07b with an empty build folder
+     - SIGNOFF PASS at all five levels, databases bit for bit, 102 minutes
 
 Release 1.1 against 1.1.1
 -------------------------
@@ -132,6 +135,31 @@ is 58,559,628 bytes, SHA-256
 ``1129a23925de5dec71129e37758cb16e77a6f15f03299f5d3d8863b2d3e46c43``; it
 holds the stream's time stamps, so a rebuild differs in those bytes.
 
+One make signoff from an empty folder
+-------------------------------------
+
+rebuild-7 cloned the tagged commit ae4c07b (v1.1.1 and v1.2.2) into a new
+folder beside the locked files, with ``build`` a link to an empty folder, an
+empty ``HOME`` and its own ``TMPDIR``, and ran ``make signoff``. It ended
+with exit status 0 after 6,105 s (102 minutes) on 15 threads, with no FAIL
+line in its log::
+
+    SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS acq-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS acq-eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS acq-117: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS acq-117-eco2: 32 passed; not applicable: levels, faults
+
+Every lock check and every record check (20 of 20 figures within 2% of
+``runs/signoff.csv``) passed. The project's own checks passed on all five
+databases, and ``scripts/check_views.py`` on the rebuilt views (0.9 ps
+nominal, 1.0 ps derated, 0.1 ps on inputs, 213 of 213 pins). Compared with
+``cmp`` against this release's builds (rebuild-6, eco2-1 and g117-eco2-1),
+the synthesized netlists and the final databases and netlists of final-8,
+release 1.1, release 1.1.1, g117-6 and release 1.2.2 are equal, and so are
+the committed views but for the ``*DATE`` line of each SPEF and the time
+stamps of the GDS.
+
 Not run
 -------
 
@@ -140,4 +168,3 @@ Not run
   117 MHz grade's. Release 1.1's views at tag v1.1 differ from release 1.1.1
   in the netlist (four reset pins and one tie cell); the LEF's pins are the
   same.
-* No whole ``make signoff`` from an empty folder ran at this release's commit.

@@ -25,6 +25,8 @@ ECOs on their released databases: release 1.1.1 on release 1.1's (106 MHz,
 - Docs: the plan's slot lengths and search bounds, and the interface note's
   configuration copy timing, copy after `hresetn`, unlisted bits and the
   status synchronizers at power-up.
+- rebuild-7: one `make signoff` from an empty folder at the tagged commit,
+  SIGNOFF PASS at all five levels, every database bit for bit.
 
 ## 1.2.1
 

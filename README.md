@@ -53,7 +53,7 @@ row that names another run says so. Both grades have the RTL of release
 | Views against flat timing | outputs within 5 ps, inputs with the block's OCV, antenna figures on every pin | not written; release 1.1's views-5 at tag v1.1 | 0.9 ps nominal, 1.0 ps derated, inputs 0.1 ps, 213 of 213 (views-11) |
 | Scan | 8 chains shift intact | 681, 6 x 682 and 34 flops | 681, 6 x 682 and 34 flops, in the grade's own order |
 | Four-state reset | no unknown output after reset | none | none, at 8.55 ns |
-| `make signoff` from an empty folder | SIGNOFF PASS for every level, figures within 2% of the record | not run with the two ECOs; rebuild-5 signed off releases 1.0, 1.1 and 1.2.1 at commit 0d38425, and rebuild-6 built final-8, release 1.1 and g117-6 again with their netlists equal to the views at their tags | as for release 1.1.1 |
+| `make signoff` from an empty folder | SIGNOFF PASS for every level, figures within 2% of the record | SIGNOFF PASS for releases 1.0, 1.1 and 1.1.1, record 20 of 20 each, databases bit for bit (rebuild-7) | SIGNOFF PASS for releases 1.2.1 and 1.2.2, record 20 of 20 each, own checks and view check pass, databases bit for bit; 102 minutes on 15 threads for all five (rebuild-7, the tagged commit ae4c07b) |
 
 Two lanes were kept because trial synthesis held about 33,900 cells (run
 place-2), and the size is missed by the buffers, tie cells and hold cells
@@ -68,7 +68,8 @@ lanes, eight SRAMs), the bench, coverage and mutants, the flow to GDS, the
 slice registers through routing, the SRAM clock pins and read paths, the
 record of sign-off figures (`runs/signoff.csv`), sign-off of releases 1.0,
 1.1, 1.2.1, 1.1.1 and 1.2.2, the hand-off views of the latest release and
-the views' test, and the project's own checks. Releases 1.1.1 and 1.2.2 take
+the views' test, the project's own checks, and the rebuild of all five
+levels by one `make signoff` from an empty folder (rebuild-7). Releases 1.1.1 and 1.2.2 take
 `hresetn` off the two status synchronizers, so that a read of `STATUS` right
 after `hresetn` alone returns both bits (run record Release 1.1.1).
 
@@ -76,9 +77,6 @@ Open:
 
 - The placed size misses the specification's about 33,000 cells by 42% and
   44% (table above).
-- A whole `make signoff` from an empty folder has not run with the ECOs of
-  releases 1.1.1 and 1.2.2. rebuild-5 ran it for the three levels before
-  them, and this release's databases were built on rebuild-6's.
 - The views of release 1.1.1 are not written. `views/` holds those of
   release 1.2.2, and release 1.1's at tag v1.1 differ from release 1.1.1 in
   the netlist.
@@ -137,12 +135,11 @@ project's own checks (`check_floorplan.py`, `check_slices.py`,
 (`signoff-acq`, `signoff-eco1`, `signoff-eco2`, `signoff-117`,
 `signoff-117-eco2`). It takes hours and runs outside CI. Release 1.2.1's
 sign-off reads release 1.1's database, so the grade's two sign-offs start
-when the release lane has ended, on all 15 threads. rebuild-5 ran it for the
-first three levels in a fresh clone of commit 0d38425 with an empty build
-folder and an empty `HOME`: SIGNOFF PASS acq, acq-eco1 and acq-117 with
-every record figure within 2%, the own checks and the view check passing,
-and every database bit for bit, in 187 minutes (run record Release 1.2.1).
-With the two ECOs of releases 1.1.1 and 1.2.2 it has not run whole.
+when the release lane has ended, on all 15 threads. rebuild-7 ran it in a
+fresh clone of the tagged commit ae4c07b with an empty build folder and an
+empty `HOME`: SIGNOFF PASS at all five levels with every record figure
+within 2%, the own checks and the view check passing, and every database bit
+for bit, in 102 minutes (run record Release 1.1.1).
 
 Other targets: `make cases` writes the bench's cases from the model; `make
 synth`, `make floorplan`, `make place` and so on to `make final` run the
