@@ -21,8 +21,9 @@ tie cell and two nets routed again. The reset pins of the two status synchronize
 are tied high, so a read of ``STATUS`` right after ``hresetn`` returns both
 bits. The LEF, the SDC and the scan chains are unchanged. The ``hclk``
 insertion is up to 2 ps later, and the AHB port figures move by up to 2 ps.
-The chip must now start ``hclk`` before it releases ``rst_acq_n``, because
-the two synchronizers have no reset (interface note, section Resets).
+The two status synchronizers have no reset, so after power-up ``hclk`` must
+run two rising edges while ``rst_acq_n`` is asserted (interface note, section
+Resets).
 
 Release 1.2.2, like releases 1.2 and 1.2.1, matches release 1.1.1 in its function, pins and footprint only. It
 is a new implementation, with its own placement, clock tree, scan chains and
@@ -438,7 +439,7 @@ the run that shows it.
    * - the chains of the 117 MHz grade differ from release 1.1's, and the netlist from release 1.2.1's, so all patterns must be generated again
      - 681, 6 x 682 and 34 flops
      - ``scripts/scan_shift.py`` on release 1.2.2's database (own-g117-eco2)
-   * - the two status synchronizers have no reset, so ``hclk`` must run two rising edges while ``rst_acq_n`` is asserted after power-up
+   * - the two status synchronizers have no reset, so after power-up ``hclk`` must run two rising edges while ``rst_acq_n`` is asserted
      - two ``hclk`` edges
      - four-state bench on the changed RTL and netlist (own-g117-eco2)
 

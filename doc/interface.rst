@@ -414,9 +414,9 @@ defaults, or with a ``CONFIG`` write whose address phase was in the first
 registers directly, not through a synchronizer, a transfer in the first
 ``hclk`` cycle after its release is served normally.
 
-The two status synchronizers have no reset, so after power-up ``STATUS`` is
-unknown until ``hclk`` has run two rising edges while ``rst_acq_n`` is
-asserted. The chip must start ``hclk`` before it releases ``rst_acq_n``.
+The two status synchronizers have no reset, so after power-up ``hclk`` must
+run two rising edges while ``rst_acq_n`` is asserted, and ``STATUS`` is
+unknown until it has.
 
 No port accepts a transfer while the logic behind it is in reset.
 
